@@ -1,7 +1,7 @@
 # kirkbean_scm scan, clock tree, routing and GDS targets
 
 BACK_BUILD := build/flow_back
-BACK_THREADS := 6
+BACK_THREADS := 8
 BACK_OPENROAD := openroad -exit -no_init -threads $(BACK_THREADS)
 FINAL_ODB := $(BACK_BUILD)/6_final.odb
 FINAL_GDS := $(BACK_BUILD)/6_final.gds

@@ -94,8 +94,10 @@ foreach iterm $sinks {
   $iterm connect [lindex $taps $quarter]
 }
 
-# Double the arms
-create_ndr -name clock_arm -width {M5 *2 M6 *2} -spacing {M5 *2 M6 *2}
+# Space the arms
+# The first routing trial stopped at 48 Rect Only violations on M5, where the arms were the only
+# wide wires, so they keep the default width.
+create_ndr -name clock_arm -spacing {M5 *2 M6 *2}
 foreach net [list $root_net $centre_net $arm_west $arm_east] {
   assign_ndr -ndr clock_arm -net [$net getName]
 }
@@ -121,84 +123,142 @@ clock_tree_synthesis -clk_nets [join $leaf_nets] \
 detailed_placement
 estimate_parasitics -placement
 
-# Mean flop arrival near a point
-proc flop_arrival {x y radius} {
-  global block
-  set total 0.0
-  set count 0
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-      continue
-    }
-    lassign [$inst getLocation] flop_x flop_y
-    if {abs($flop_x - $x) + abs($flop_y - $y) > $radius} {
-      continue
-    }
-    set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
-    incr count
-  }
-  return [list $count [expr {$count ? $total / $count : 0.0}]]
+# Read arrivals
+proc pin_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc net_arrival {net} {
+  set driver [$net getFirstOutput]
+  return [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
 }
 
 # Collect free clock nets
 # Only nets of buffers on the ungated core tree can clock an SRAM.
-set free_nets {}
-set pending $taps
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  lappend free_nets $net
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
-      set output [[[$iterm getInst] findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend pending $output
+proc buffer_tree {root_nets} {
+  set nets {}
+  set sinks {}
+  set pending $root_nets
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[string match SDFH* $master]} {
+        lappend sinks "[$inst getName]/CLK"
       }
     }
   }
+  return [list $nets $sinks]
 }
+lassign [buffer_tree $taps] free_nets free_sinks
 
-# Hang the SRAM clock pins on the tree
-# Each pin joins the nearby free net whose driver arrives closest to 40 ps ahead of the flops around it.
-set macro_lead 40.0
-set search_radius [expr {40 * $dbu}]
-foreach iterm $macro_clock_pins {
-  set inst [$iterm getInst]
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  lassign [flop_arrival $pin_x $pin_y [expr {60 * $dbu}]] flops mean
-  set target [expr {$mean - $macro_lead}]
+# Pick the free net nearest a target arrival
+# The wire from the net's driver to the pin adds about 10 ps per 40 um.
+proc nearest_net {x y target offset radius} {
+  global free_nets dbu
   set best ""
   set best_error 1e9
   foreach net $free_nets {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance > $radius} {
       continue
     }
-    lassign [[$driver getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance > $search_radius} {
-      continue
-    }
-    set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
-    set error [expr {abs($arrival + 10.0 * $distance / $dbu / 40.0 - $target)}]
+    set arrival [expr {[net_arrival $net] + 10.0 * $distance / $dbu / 40.0 + $offset}]
+    set error [expr {abs($arrival - $target)}]
     if {$error < $best_error} {
       set best $net
       set best_error $error
     }
   }
-  if {$best eq ""} {
-    error "cts: no clock net within reach of [$inst getName]/[[$iterm getMTerm] getName]"
+  return $best
+}
+
+# Hang the SRAM clock pins on the tree
+# Each pin gets its own buffer, because a macro clock pin loads a leaf net like a dozen flops.
+# The buffer joins the free net that brings the pin about 40 ps ahead of the flops that
+# launch into the macro and capture from it.
+set macro_lead 40.0
+set macro_buffer_master [$db findMaster BUFx8_ASAP7_75t_L]
+set macro_buffers {}
+set index 0
+foreach iterm $macro_clock_pins {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set flops {}
+  foreach pin [concat [get_fanin -to $inputs -startpoints_only -flat] [get_fanout -from $outputs -endpoints_only -flat]] {
+    set flop [get_full_name [get_cells -of_objects $pin]]
+    if {[string match SDFH* [get_property [get_cells $flop] ref_name]]} {
+      dict set flops $flop 1
+    }
   }
-  $iterm connect $best
-  dict set macro_targets [$inst getName]/[[$iterm getMTerm] getName] $target
+  set target [expr {[mean [lmap flop [dict keys $flops] {pin_arrival $flop/CLK}]] - $macro_lead}]
+
+  # Place the buffer beside the pin, outside the halo
+  set box [$iterm getBBox]
+  set macro_box [$inst getBBox]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$box xMax]} {
+    set x [expr {[$macro_box xMin] - int(($macro_halo + 1.5) * $dbu)}]
+  } else {
+    set x [expr {[$macro_box xMax] + int(($macro_halo + 0.5) * $dbu)}]
+  }
+  set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_$index]
+  $buffer setLocation $x [snap_row $pin_y]
+  $buffer setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $block macro_clock_${index}_out]
+  $output_net setSigType CLOCK
+  [$buffer findITerm Y] connect $output_net
+  $iterm connect $output_net
+  set net [nearest_net $x $pin_y $target 20.0 [expr {40 * $dbu}]]
+  if {$net eq ""} {
+    error "cts: no clock net within reach of $name/[[$iterm getMTerm] getName]"
+  }
+  [$buffer findITerm A] connect $net
+  lappend macro_buffers [list $buffer $iterm $target [dict size $flops]]
+  incr index
 }
 estimate_parasitics -placement
-dict for {pin target} $macro_targets {
-  set arrival [get_property [get_pins $pin] arrival_max_rise]
-  puts [format "FLOW cts: %-40s arrival %6.1f ps, target %6.1f ps" $pin $arrival $target]
+
+# Correct each pick once with the measured buffer and wire delay
+foreach entry $macro_buffers {
+  lassign $entry buffer iterm target
+  set input [$buffer findITerm A]
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set driver [[$input getNet] getFirstOutput]
+  lassign [$buffer getLocation] x y
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set wire [expr {10.0 * (abs($driver_x - $x) + abs($driver_y - $y)) / $dbu / 40.0}]
+  set offset [expr {[pin_arrival $pin] - [net_arrival [$input getNet]] - $wire}]
+  set net [nearest_net $x $y $target $offset [expr {40 * $dbu}]]
+  if {$net ne [$input getNet]} {
+    $input disconnect
+    $input connect $net
+  }
+}
+estimate_parasitics -placement
+foreach entry $macro_buffers {
+  lassign $entry buffer iterm target flops
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  puts [format "FLOW cts: %-40s arrival %6.1f ps, target %6.1f ps from %d flops" $pin [pin_arrival $pin] $target $flops]
 }
 
 # Time against the built tree

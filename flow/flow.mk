@@ -20,7 +20,8 @@ FLOW_ORFS := env -u MAKEFLAGS -u MAKELEVEL $(MAKE) -C $(FLOW_HOME) \
 
 # Stage inputs
 FLOW_SHARED := flow/flow.mk flow/settings.tcl flow/load.tcl constraints/func.sdc
-FLOW_SYNTH_INPUTS := $(FLOW_FILES) $(wildcard $(FLOW_ROOT)/design.json) flow/config.mk
+# The file list is hashed by name, so bench settings in design.json don't rerun synthesis.
+FLOW_SYNTH_INPUTS := $(FLOW_FILES) flow/config.mk
 FLOW_SCAN_INPUTS := $(FLOW_NETLIST) flow/scan.tcl $(FLOW_SHARED)
 FLOW_FLOORPLAN_INPUTS := $(FLOW_BUILD)/scan.odb flow/floorplan.tcl $(FLOW_SHARED)
 FLOW_MACROS_INPUTS := $(FLOW_BUILD)/floorplan.odb flow/macros.tcl $(FLOW_SHARED)
