@@ -20,6 +20,11 @@ ORIENTATIONS = {"R0", "MY"}
 NORTH = [r"desc_", r"pld_"]
 SOUTH = [r"flit_", r"credit_return", r"stall"]
 WEST = [r"clk$", r"rst_", r"axi_", r"reg_phase", r"scan_", r"test_mode"]
+CHAIN_COUNT = 8
+REG_CLOCK_GATE = "u_clock_reset.u_reg_clock_gate.u_icg"
+SYNC_FIRST_STAGE = re.compile(r"_sync\.first_stage")
+PASS_THROUGH = re.compile(r"(BUF|HB|INV)")
+LATCH = re.compile(r"(DLL|DHL)")
 
 DUMP = r"""
 read_db $::env(CHECK_ODB)
@@ -51,7 +56,27 @@ foreach inst [$block getInsts] {
     if {$se ne "NULL" && [$se getNet] ne "NULL"} {
       set scan_net [[$se getNet] getName]
     }
-    puts "CELL [$master getName] [$inst getPlacementStatus] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $scan_net"
+    puts "CELL [$master getName] [$inst getPlacementStatus] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $scan_net [$master getType]"
+    set si [$inst findITerm SI]
+    if {$si ne "NULL" && [$si getNet] ne "NULL"} {
+      set stitched 1
+    }
+  }
+}
+if {[info exists stitched]} {
+  puts "STITCHED"
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        puts "TERM [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] [$iterm getIoType] [$net getName]"
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] ne "NULL"} {
+      puts "PORT [$bterm getName] [$bterm getIoType] [[$bterm getNet] getName]"
+    }
   }
 }
 foreach bterm [$block getBTerms] {
@@ -85,6 +110,15 @@ foreach blockage [$block getBlockages] {
 }
 """
 
+OUTLINE = r"""
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+puts "DIE [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+set core [$block getCoreArea]
+puts "CORE [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
+"""
+
 
 def read_settings(path):
     settings = {}
@@ -103,18 +137,177 @@ def read_report(path):
     return report
 
 
-def dump_database(odb):
+def dump_database(odb, dump=DUMP):
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
-        script.write(DUMP)
+        script.write(dump)
     try:
         result = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", script.name],
                                 env=dict(os.environ, CHECK_ODB=str(odb)),
-                                capture_output=True, text=True, timeout=600)
+                                capture_output=True, text=True, timeout=1800)
     finally:
         os.unlink(script.name)
     if result.returncode != 0:
         raise SystemExit(f"check_floorplan: openroad failed on {odb}\n{result.stderr[-2000:]}")
     return result.stdout.splitlines()
+
+
+class Netlist:
+    def __init__(self, terms, ports):
+        self.master = {}
+        self.pins = {}
+        self.sinks = {}
+        self.driver = {}
+        self.ports = {}
+        self.port_net = {}
+        for inst, master, pin, io, net in terms:
+            self.master[inst] = master
+            self.pins.setdefault(inst, {})[pin] = net
+            if io == "OUTPUT":
+                self.driver[net] = (inst, pin)
+            else:
+                self.sinks.setdefault(net, []).append((inst, pin))
+        for name, io, net in ports:
+            self.ports.setdefault(net, []).append(name)
+            self.port_net[name] = net
+        self.roots = {}
+
+    def root(self, net):
+        # Walk back through buffers and clock gates to a port or to the register clock gate
+        path = []
+        while net not in self.roots:
+            path.append(net)
+            driver = self.driver.get(net)
+            if driver is None:
+                names = self.ports.get(net)
+                self.roots[net] = f"port:{names[0]}" if names else f"undriven:{net}"
+                break
+            inst, _ = driver
+            master = self.master[inst]
+            if inst == REG_CLOCK_GATE:
+                self.roots[net] = "reg_clk"
+            elif master.startswith("ICG") and "CLK" in self.pins[inst]:
+                net = self.pins[inst]["CLK"]
+                continue
+            elif PASS_THROUGH.match(master) and "A" in self.pins[inst]:
+                net = self.pins[inst]["A"]
+                continue
+            else:
+                self.roots[net] = f"cell:{inst}"
+            break
+        for step in path:
+            self.roots[step] = self.roots[net]
+        return self.roots[net]
+
+    def domain(self, inst):
+        root = self.root(self.pins[inst].get("CLK", "-"))
+        return {"port:clk": "core_clk"}.get(root, root)
+
+    def scan_targets(self, nets):
+        # Follow buffers and inverters to the next scan input, lockup latch or scan_out port
+        found = []
+        seen = set()
+        pending = list(nets)
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            found += [("port", name) for name in self.ports.get(net, []) if name.startswith("scan_out")]
+            for inst, pin in self.sinks.get(net, []):
+                master = self.master[inst]
+                if master.startswith("SDF") and pin == "SI":
+                    found.append(("cell", inst))
+                elif LATCH.match(master) and pin == "D":
+                    found.append(("cell", inst))
+                elif PASS_THROUGH.match(master) and pin == "A" and "Y" in self.pins[inst]:
+                    pending.append(self.pins[inst]["Y"])
+        return found
+
+    def chain(self, index):
+        # Trace one chain from its scan_in port, returning its cells and where it stopped
+        start = self.port_net.get(f"scan_in[{index}]")
+        if start is None:
+            return [], f"scan_in[{index}] unconnected"
+        cells = []
+        nets = [start]
+        while True:
+            targets = self.scan_targets(nets)
+            after = cells[-1] if cells else f"scan_in[{index}]"
+            if not targets:
+                return cells, f"broken after {after}"
+            if len(targets) > 1:
+                return cells, f"branches after {after} to {', '.join(name for _, name in targets[:3])}"
+            kind, name = targets[0]
+            if kind == "port":
+                return cells, name
+            if name in cells:
+                return cells, f"loops back to {name}"
+            cells.append(name)
+            nets = [self.pins[name][pin] for pin in ("Q", "QN") if pin in self.pins[name]]
+
+
+def check_chains(check, netlist):
+    chains = [netlist.chain(index) for index in range(CHAIN_COUNT)]
+    for index, (cells, end) in enumerate(chains):
+        check.expect(end == f"scan_out[{index}]", f"chain {index} from scan_in[{index}] to {end}, {len(cells)} cells")
+    lengths = [len(cells) for cells, _ in chains]
+    check.expect(max(lengths) - min(lengths) <= 1, f"chain lengths {min(lengths)} to {max(lengths)} (within 1)")
+
+    # Coverage
+    flops = {inst for inst, master in netlist.master.items() if master.startswith("SDF")}
+    on_chains = [inst for cells, _ in chains for inst in cells]
+    missing = flops - set(on_chains)
+    check.expect(not missing and len(on_chains) == len(set(on_chains)),
+                 f"every scan flop on one chain ({len(missing)} of {len(flops)} missing, {len(on_chains) - len(set(on_chains))} repeated)")
+
+    # Register segment and its lockup latch
+    domains = {inst: netlist.domain(inst) for inst in on_chains}
+    unknown = sorted({domain for domain in domains.values() if domain not in ("core_clk", "reg_clk")})
+    check.expect(not unknown, f"chain cells clocked from clk or the reg_clk gate ({', '.join(unknown[:3]) or 'all'})")
+    register_chains = [index for index, (cells, _) in enumerate(chains)
+                       if any(domains[inst] == "reg_clk" and not LATCH.match(netlist.master[inst]) for inst in cells)]
+    segments = 0
+    unlatched = []
+    latches = []
+    for cells, _ in chains:
+        for previous, current in zip([None] + cells, cells):
+            if domains[current] == "reg_clk" and not LATCH.match(netlist.master[current]) and (previous is None or domains[previous] != "reg_clk"):
+                segments += 1
+            if previous is not None and domains[previous] != domains[current]:
+                if LATCH.match(netlist.master[previous]):
+                    latches.append(previous)
+                else:
+                    unlatched.append(f"{previous} to {current}")
+    check.expect(len(register_chains) == 1 and segments == 1,
+                 f"register-domain flops in one segment on one chain ({segments} found, on chains {register_chains})")
+    check.expect(not unlatched and latches,
+                 f"domain crossings on chains through lockup latches ({', '.join(latches) or 'no latch'}"
+                 + (f", unlatched {', '.join(unlatched[:2])})" if unlatched else ")"))
+
+    # Chain ends
+    first_stages = [inst for inst in flops if SYNC_FIRST_STAGE.search(inst)]
+    ending = [cells[-1] for cells, _ in chains if cells and SYNC_FIRST_STAGE.search(cells[-1])]
+    check.expect(first_stages and not ending,
+                 f"no chain ends on a synchronizer first stage ({len(first_stages)} first stages, {len(ending)} at chain ends)")
+
+
+def check_outline(check, placed, die, core, dbu):
+    print(f"check_floorplan: reading the placed outline from {placed}")
+    if not pathlib.Path(placed).is_file():
+        check.expect(False, f"placed database {placed} exists")
+        return
+    outline = {}
+    for line in dump_database(placed, OUTLINE):
+        fields = line.split()
+        if fields and fields[0] in ("DIE", "CORE"):
+            outline[fields[0]] = [int(value) for value in fields[1:]]
+        elif fields and not re.match(r"\[(INFO|WARNING) [A-Z]+-\d+\]", line):
+            raise SystemExit(f"check_floorplan: unparsed line in the outline dump: {line[:200]}")
+    def text(box):
+        return "missing" if box is None else f"({box[0] / dbu:.3f}, {box[1] / dbu:.3f}) to ({box[2] / dbu:.3f}, {box[3] / dbu:.3f}) um"
+
+    check.expect(outline.get("DIE") == die, f"die {text(die)} as placed ({text(outline.get('DIE'))})")
+    check.expect(outline.get("CORE") == core, f"core {text(core)} as placed ({text(outline.get('CORE'))})")
 
 
 class Checker:
@@ -132,6 +325,7 @@ def main():
     parser.add_argument("odb", nargs="?", default="build/flow/placed.odb")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--floorplan", default="build/flow/reports/floorplan.txt")
+    parser.add_argument("--placed", default="build/flow/placed.odb", help="placed database whose outline a stitched one keeps")
     arguments = parser.parse_args()
     check = Checker()
 
@@ -157,8 +351,9 @@ def main():
 
     # Database
     print(f"check_floorplan: reading {arguments.odb}")
-    macros, rows, cells, pins, nets = [], [], [], [], []
+    macros, rows, cells, pins, nets, terms, ports = [], [], [], [], [], [], []
     soft_blockages = 0
+    stitched = False
     for line in dump_database(arguments.odb):
         fields = line.split()
         if not fields:
@@ -182,6 +377,14 @@ def main():
             nets.append(values)
         elif kind == "BLOCKAGE":
             soft_blockages += values[0] == "1"
+        elif kind == "STITCHED":
+            stitched = True
+        elif kind == "TERM" and len(values) == 5:
+            terms.append(values)
+        elif kind == "PORT" and len(values) == 3:
+            ports.append(values)
+        elif not re.match(r"\[(INFO|WARNING) [A-Z]+-\d+\]", line):
+            raise SystemExit(f"check_floorplan: unparsed line in the database dump: {line[:200]}")
     if not cells or not macros:
         raise SystemExit("check_floorplan: the database dump is empty")
 
@@ -271,10 +474,15 @@ def main():
     # Scan flops
     plain = [cell for cell in cells if cell[0].startswith("DFF")]
     scan = [cell for cell in cells if cell[0].startswith("SDF")]
-    unenabled = [cell for cell in scan if cell[6] != "scan_en"]
+    netlist = Netlist(terms, ports) if stitched else None
+    unenabled = [cell for cell in scan if cell[6] != "scan_en" and not (netlist and netlist.root(cell[6]) == "port:scan_en")]
     check.expect(not plain and scan, f"{len(scan)} scan flops, {len(plain)} plain flops")
     check.expect(not unenabled, f"scan enable on every scan flop ({len(unenabled)} without)")
-    print("note chains are not stitched yet, so chain count and balance are not checked")
+    if stitched:
+        check_chains(check, netlist)
+        check_outline(check, arguments.placed, die, core, dbu)
+    else:
+        print("note chains are not stitched yet, so chain count and balance are not checked")
 
     # Routing layers
     supply_nets = [net for net in nets if net[1] in ("POWER", "GROUND")]
@@ -286,7 +494,7 @@ def main():
 
     # Placed utilization
     core_area = core_width * core_height
-    cell_area = sum((int(cell[4]) - int(cell[2])) * (int(cell[5]) - int(cell[3])) for cell in cells) / dbu / dbu
+    cell_area = sum((int(cell[4]) - int(cell[2])) * (int(cell[5]) - int(cell[3])) for cell in cells if cell[7] != "CORE_SPACER") / dbu / dbu
     macro_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes.values()) / dbu / dbu
     unplaced = [cell for cell in cells if cell[1] not in ("PLACED", "FIRM", "LOCKED")]
     print(f"note placed utilization {100.0 * (cell_area + macro_area) / core_area:.1f}% with taps and repair buffers")
