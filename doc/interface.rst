@@ -148,7 +148,7 @@ Ports
 
 The AXI4-Lite port carries ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``, ``axi_awprot[2:0]``, ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``, ``axi_arvalid``, ``axi_arready``, ``axi_araddr[11:0]``, ``axi_arprot[2:0]``, ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]`` and ``axi_rresp[1:0]``. The protection inputs are accepted and not used.
 
-In functional operation ``test_mode`` and ``scan_en`` are 0 and ``scan_out`` is 0.
+In functional operation ``test_mode`` and ``scan_en`` are 0. Each ``scan_out`` then follows the last flop of its chain and carries no meaning (it can be unknown until that flop is written), so you must not use it outside test.
 
 Descriptor format
 -----------------
