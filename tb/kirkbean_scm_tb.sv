@@ -1078,6 +1078,50 @@ module kirkbean_scm_tb;
     return item.segments - board.segment_index[item.pair];
   endfunction
 
+  // a long message among held-back last flits
+  // Only a last flit waits for a full completion queue, so the long message must take every cycle in which the
+  // one-segment messages of its bank are held back. Payload takes the highest free segment, so a filler held on
+  // a stalled context moves the long message down the staging range from round to round.
+  task automatic long_among_last_flits(int pairs[$]);
+    message item;
+    int length;
+    int count;
+    int size;
+    int flits;
+    int checked;
+    checked = 0;
+    for (int filler = 0; filler <= 102; filler += 6) begin
+      // stage the filler, the long message and the one-segment messages behind a stall
+      length = filler > 88 ? (124 - filler) / 2 : 18;
+      count = filler > 88 ? 124 - filler - length : 18;
+      engine.forced_stall = '1;
+      for (int left = filler; left > 0; left -= size) begin
+        size = left > MAX_SEGMENTS ? MAX_SEGMENTS : left;
+        void'(host.add(pairs[0], size * 64));
+      end
+      item = host.add(pairs[1], length * 64);
+      for (int i = 0; i < count; i++) void'(host.add(pairs[2 + i % (NUM_CTX - 2)], 64));
+      while (!host.idle()) tick();
+      tick(40);
+
+      // release all but the filler
+      engine.forced_stall = 1 << context_of(pairs[0]);
+      flits = board.total_flits;
+      while (board.total_flits == flits) tick();
+      while (flits_left(item) > 4) begin
+        flits = board.total_flits;
+        tick();
+        checked++;
+        if (board.total_flits == flits)
+          fail($sformatf("no flit while pair %0d had %0d flits left with credits and no stall, behind %0d filler segments",
+                         item.pair, flits_left(item), filler));
+      end
+      engine.forced_stall = '0;
+      wait_quiet();
+    end
+    note($sformatf("long message among last flits: a flit in each of %0d cycles over 18 staging offsets", checked));
+  endtask
+
   // completions of one bank queued up behind bursts of last flits
   task automatic completion_burst();
     int pairs[$];
@@ -1139,6 +1183,7 @@ module kirkbean_scm_tb;
     engine.forced_stall = '0;
     wait_quiet();
     note($sformatf("bank 1 burst: %0d two-segment messages released together", pairs.size()));
+    long_among_last_flits(pairs);
 
     // Every pair is idle, so each must move off its stalled context, half of the contexts at a time. Payload
     // is held until every descriptor has issued, so that no new completion reaches bank 1 before the decisions.
