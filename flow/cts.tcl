@@ -51,7 +51,7 @@ puts "FLOW cts: [llength $macro_clock_pins] SRAM clock pins held out of the tree
 # Place the trunk and arms
 # The root drives one wire to the middle of the strip, which feeds two equal arms. Each arm
 # ends in two taps, at one and three eighths of the strip from its own end.
-set trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set trunk_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set left [$core xMin]
 set width [$core dx]
 set middle_y [expr {[$core yMin] + [$core dy] / 2}]
@@ -102,6 +102,15 @@ foreach net [list $root_net $centre_net $arm_west $arm_east] {
   assign_ndr -ndr clock_arm -net [$net getName]
 }
 
+# Swap the clock gates to SLVT
+# In LVT the tree reached 378 ps at SS against the 350 ps limit, so every clock buffer and gate is SLVT.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG*_ASAP7_75t_R $master]} {
+    $inst swapMaster [$db findMaster [string map {_75t_R _75t_SL} $master]]
+  }
+}
+
 # Build the leaf trees
 # Every gated net is listed, because a net left out of -clk_nets gets no tree below its gate.
 set leaf_nets [lmap net $taps {$net getName}]
@@ -114,8 +123,8 @@ puts "FLOW cts: [llength $leaf_nets] leaf nets"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [join $leaf_nets] \
-  -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable \
   -balance_levels \
   -repair_clock_nets \
@@ -195,7 +204,7 @@ proc nearest_net {x y target offset radius} {
 # The buffer joins the free net that brings the pin about 40 ps ahead of the flops that
 # launch into the macro and capture from it.
 set macro_lead 40.0
-set macro_buffer_master [$db findMaster BUFx8_ASAP7_75t_L]
+set macro_buffer_master [$db findMaster BUFx8_ASAP7_75t_SL]
 set macro_buffers {}
 set index 0
 foreach iterm $macro_clock_pins {

@@ -79,3 +79,57 @@ SRAM clock pins
 ---------------
 
 Each SRAM clock pin joins the ungated tree net, driven within 40 um, whose driver arrives nearest to 40 ps ahead of the mean of the flops within 60 um. No net near the macros arrives that early, so the pins landed 15 to 30 ps ahead of that mean (for example ``u_order.u_bank0.u_macro/clk`` at 336.9 ps against a target of 309.7 ps). Reaching the full 40 ps needs a net higher in the tree or a dedicated branch, which was not tried.
+
+Committed netlist
+-----------------
+
+The tree was built again on the placement of the committed RTL (20 contexts). With the SRAM clock pins hung on leaf nets, as above, the latest flops were those sharing a leaf with a macro. Each macro clock pin loads its net like a dozen flops, so those leaves arrived about 50 ps after the others (391 ps late arrival at SS for ``u_ingest.stg_wr_link[31]``, on placement parasitics). Each SRAM clock pin now gets its own ``BUFx8``, placed beside the pin outside the halo, on the ungated net that brings the pin nearest to 40 ps ahead of the mean of the flops that launch into the macro and capture from it (found by fanin and fanout, 137 to 414 flops a macro). Each pick is corrected once with the buffer and wire delay measured after the first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``core_clk`` SS insertion
+     - Skew SS
+     - Setup WNS SS
+     - Hold WNS FF
+     - Hold buffers
+   * - ``cts_5``, pins on leaf nets
+     - 293.3 to 365.7 ps
+     - 72.4 ps
+     - 11.5 ps
+     - 1.1 ps
+     - 3,572 (3.43%)
+   * - ``cts_6``, a buffer for each pin
+     - 293.3 to 351.1 ps
+     - 57.8 ps
+     - 11.2 ps
+     - 3.3 ps
+     - 3,259 (3.13%)
+
+These insertion figures are the stage's own, midway between early and late arrival with both corners loaded. The project's clock report (``scripts/check_clocks.py``) takes the late arrival at one corner a session, which reads higher. Most macro pins now land within 8 ps of their target, but five land 15 to 30 ps late (``u_order.u_bank0`` and ``u_bank1``, ``u_staging.u_data4``, ``u_data5`` read and ``u_data7``), since no ungated net within 40 um of their buffer arrives early enough.
+
+The project's clock report on ``cts_6`` (late arrival at SS, placement parasitics) gives 378.0 ps for ``core_clk``, with 63.4 ps of skew. The ungated flops reach at most 347.8 ps. The latest are the gated flops of the east half (slices 4 to 7 of ``u_ingest``, ``u_staging`` and ``u_interleaver``, 363 to 378 ps), whose gates sit 30 to 50 ps of wire from the leaves of their subtree. Three more trees were built from the same placement and judged by that report before any repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - ``core_clk`` SS insertion
+     - Skew SS
+   * - ``cts_6`` as committed
+     - 378.0 ps
+     - 63.4 ps
+   * - sink clusters at most 25 um across
+     - 389.8 ps
+     - 77.6 ps
+   * - without level balancing
+     - 379.4 ps
+     - 64.0 ps
+   * - each gate more than 10 ps off the mean fed through a buffer of its own
+     - 403.1 ps
+     - 83.9 ps
+
+None was kept. The buffers for the gates landed up to 70 ps from their targets, because no ungated net within 40 um arrives at the 240 ps that the gates need.
+
+An attempt to move each clock gate up its own subtree, to pull the gated branches (85 to 98 ps from gate to flop) onto the core mean, made the latest flops later. A gate moved to a net higher up adds a long wire to that net, which slows every branch below it, so it was dropped.

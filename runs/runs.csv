@@ -7,3 +7,8 @@ cts_3,2026-12-24,dropped,cts,5.2,0.0,-8.9,,,8501.8,,larger sink clusters; 5514 h
 cts_4,2026-12-24,passed,cts,7.0,0.0,1.5,,,8632.9,68894,3823 hold buffers (3.23% of cell area); core_clk SS insertion 304 to 356 ps and skew 52 ps
 route_1,2026-12-24,failed,route,-37.2,-9026.8,-0.2,0,,,,global route only; detailed_route refused -bottom_routing_layer
 route_2,2026-12-24,stopped,route,-8.6,-134.6,2.3,0,48,,,repaired on global routes; detailed route stalled at 48 violations in passes 6 to 8 and was stopped
+cts_5,2026-12-25,dropped,cts,11.5,0.0,1.1,,,7599.7,,20-context placement with the first tree script; SRAM pins on leaf nets made core_clk SS insertion 293 to 366 ps and skew 72 ps; 3572 hold buffers (3.43%)
+cts_6,2026-12-25,passed,cts,11.2,0.0,3.3,,,7581.4,,each SRAM clock pin on its own BUFx8; core_clk SS insertion 293 to 351 ps and skew 58 ps (midway early and late); 3259 hold buffers (3.13%)
+cts_try_a,2026-12-25,dropped,cts,,,,,,,,sink clusters at most 25 um across; core_clk SS insertion 389.8 ps late arrival and skew 77.6 ps
+cts_try_b,2026-12-25,dropped,cts,,,,,,,,no level balancing; core_clk SS insertion 379.4 ps and skew 64.0 ps
+cts_try_c,2026-12-25,dropped,cts,,,,,,,,clock gates fed through buffers of their own; core_clk SS insertion 403.1 ps and skew 83.9 ps
