@@ -389,6 +389,26 @@ Floorplan
 
 The die is a 4:1 strip with the host queue block on its north edge and the transport engine on its south edge. The clock, resets, AXI4-Lite and scan enter on the short west edge, where the NIC's clock spine ends. The core area is the cell area after the scan flop swap plus the macro area, divided by the starting utilization of 54%. With 20 contexts that is 6,721 um2 of cells and 4,494 um2 of macros, a core of 295.9 by 70.2 um and a die of 300.2 by 74.5 um with a 2.16 um margin. The outline is fixed at RTL freeze.
 
+The RTL is frozen at commit 170d09d (``NUM_CTX`` = 20), which fixes the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width
+     - Height
+     - Area
+   * - Die
+     - 300.186 um
+     - 74.520 um
+     - 22,369.9 um2
+   * - Core
+     - 295.866 um
+     - 70.200 um
+     - 20,769.8 um2
+
+After the freeze an RTL change needs a reason from a report, a review or a failing test.
+
 .. list-table::
    :header-rows: 1
 
@@ -410,7 +430,7 @@ The control core is central, so the issue decision and the read address travel a
 Clock tree
 ----------
 
-Insertion must stay at or below 350 ps for ``core_clk`` and 420 ps for ``reg_clk``, with 80 ps of skew across flops. A trunk fed from the west end of a 300 um strip would reach the east end about 120 ps after the west, so the clock runs unbranched from the west pin to the middle of the strip, and from there along two equal arms east and west on M5 and M6 at double width and spacing. Leaf trees hang under the arms, with every gated net listed. The ``reg_clk`` gate sits near the root, so the register domain has the insertion of one more gated branch. Each SRAM clock pin is left out of tree synthesis and hung on the register tree afterwards, balanced to arrive about 40 ps before the flops that launch into it and capture from it. That skew meets the macros' 50 ps input hold with few buffers and gives the read paths the same extra time.
+Insertion must stay at or below 350 ps for ``core_clk`` and 420 ps for ``reg_clk``, with 80 ps of skew across flops. A trunk fed from the west end of a 300 um strip would reach the east end about 120 ps after the west, so the clock runs unbranched from the west pin to the middle of the strip, and from there along two equal arms east and west on M5 and M6 at double spacing. The arms keep the default width, since the first routing trial stopped at Rect Only violations on M5 while they were wide. Leaf trees hang under the arms, with every gated net listed. Every clock buffer and clock gate is SLVT, since the same tree in LVT reaches about 380 ps at SS. The ``reg_clk`` gate sits near the root, so the register domain has the insertion of one more gated branch. Each SRAM clock pin is left out of tree synthesis and gets its own buffer afterwards. A macro clock pin loads a leaf net like a dozen flops, so the buffer hangs on the free net of the core tree that brings the pin about 40 ps before the flops that launch into the macro and capture from it. That skew meets the macros' 50 ps input hold with few buffers and gives the read paths the same extra time.
 
 Power grid and IR drop
 ----------------------

@@ -20,6 +20,9 @@ foreach {corner lib_corner} {slow SS fast FF} {
 }
 read_db $back_dir/stitch.odb
 read_sdc $sdc_file
+# Time the shift paths too
+# The functional SDC holds scan_en at 0, which hides the short flop-to-flop scan links from hold repair.
+unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
@@ -274,6 +277,9 @@ foreach entry $macro_buffers {
 # Port budgets count from the mean register arrival, so the SDC is read again once the tree exists.
 set ::clock_tree_built 1
 read_sdc $sdc_file
+# Time the shift paths too
+# The functional SDC holds scan_en at 0, which hides the short flop-to-flop scan links from hold repair.
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts [format "FLOW cts: after tree, setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]

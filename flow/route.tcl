@@ -21,6 +21,9 @@ foreach {corner lib_corner} {slow SS fast FF} {
 read_db $back_dir/cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
+# Time the shift paths too
+# The functional SDC holds scan_en at 0, which hides the short flop-to-flop scan links from hold repair.
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
