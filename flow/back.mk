@@ -10,7 +10,8 @@ FINAL_GDS := $(BACK_BUILD)/6_final.gds
 BACK_STITCH_INPUTS := $(PLACED_ODB) flow/stitch.tcl flow/settings.tcl
 BACK_CTS_INPUTS := $(BACK_BUILD)/stitch.odb flow/cts.tcl flow/settings.tcl constraints/func.sdc
 BACK_ROUTE_INPUTS := $(BACK_BUILD)/cts.odb flow/route.tcl flow/settings.tcl constraints/func.sdc
-BACK_FINAL_INPUTS := $(BACK_BUILD)/route.odb flow/final.tcl flow/settings.tcl constraints/func.sdc
+BACK_ECO_INPUTS := $(BACK_BUILD)/route.odb flow/extract.tcl flow/eco.tcl flow/settings.tcl constraints/func.sdc
+BACK_FINAL_INPUTS := $(BACK_BUILD)/eco.odb flow/final.tcl flow/settings.tcl constraints/func.sdc
 
 # Hash stamps
 # As in the front half, a stage reruns only when the content of one of its inputs changes.
@@ -19,7 +20,7 @@ $(BACK_BUILD)/%.hash: flow-always
 	@cd $(FLOW_ROOT) && sha256sum $(BACK_$(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
 
-$(foreach stage,STITCH CTS ROUTE FINAL,$(eval $(BACK_BUILD)/$(shell echo $(stage) | tr A-Z a-z).hash: $(BACK_$(stage)_INPUTS)))
+$(foreach stage,STITCH CTS ROUTE ECO FINAL,$(eval $(BACK_BUILD)/$(shell echo $(stage) | tr A-Z a-z).hash: $(BACK_$(stage)_INPUTS)))
 
 # Stages
 define back_stage
@@ -32,6 +33,13 @@ endef
 $(eval $(call back_stage,stitch.odb,stitch,flow/stitch.tcl))
 $(eval $(call back_stage,cts.odb,cts,flow/cts.tcl))
 $(eval $(call back_stage,route.odb,route,flow/route.tcl))
+# The ECO reads parasitics that a session of their own extracted.
+$(BACK_BUILD)/eco.odb: $(BACK_BUILD)/eco.hash
+	@echo "eco: flow/extract.tcl and flow/eco.tcl, log in $(BACK_BUILD)/logs/eco.log"
+	@cd $(FLOW_ROOT) && EXTRACT_ODB=$(BACK_BUILD)/route.odb EXTRACT_SPEF=$(BACK_BUILD)/eco/route.spef \
+	  $(BACK_OPENROAD) flow/extract.tcl > $(BACK_BUILD)/logs/eco_extract.log 2>&1 || { tail -40 $(BACK_BUILD)/logs/eco_extract.log; exit 1; }
+	@cd $(FLOW_ROOT) && $(BACK_OPENROAD) flow/eco.tcl > $(BACK_BUILD)/logs/eco.log 2>&1 || { rm -f $(BACK_BUILD)/eco.odb; tail -40 $(BACK_BUILD)/logs/eco.log; exit 1; }
+	@grep -E "^(FLOW|\[ERROR)" $(FLOW_ROOT)/$(BACK_BUILD)/logs/eco.log || true
 $(eval $(call back_stage,6_final.odb,final,flow/final.tcl))
 
 # GDS
@@ -39,9 +47,34 @@ $(eval $(call back_stage,6_final.odb,final,flow/final.tcl))
 $(FINAL_GDS): $(FINAL_ODB)
 
 # Targets
-.PHONY: stitch cts route final flow-final
+.PHONY: stitch cts route eco final flow-final
 stitch: $(BACK_BUILD)/stitch.odb
 cts: $(BACK_BUILD)/cts.odb
 route: $(BACK_BUILD)/route.odb
+eco: $(BACK_BUILD)/eco.odb
 final: $(FINAL_GDS)
 flow-final: place final
+
+# Hand-off views
+# Each corner's timing model is written in a session of its own.
+BACK_VIEWS := $(BACK_BUILD)/views
+$(BACK_VIEWS)/kirkbean_scm_%.lib: $(FINAL_ODB) flow/views.tcl
+	@mkdir -p $(BACK_VIEWS)
+	@echo "views: $* corner, log in $(BACK_BUILD)/logs/views_$*.log"
+	@cd $(FLOW_ROOT) && VIEW_CORNER=$* $(BACK_OPENROAD) flow/views.tcl > $(BACK_BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(BACK_BUILD)/logs/views_$*.log; exit 1; }
+
+.PHONY: views
+views: $(BACK_VIEWS)/kirkbean_scm_slow.lib $(BACK_VIEWS)/kirkbean_scm_fast.lib
+
+# Static IR drop on the final database
+# The same bump model as at floorplan, with the routed grid and the final cells.
+BACK_IR := $(BACK_BUILD)/ir
+$(BACK_IR)/ir.rpt: $(FINAL_ODB) scripts/ir_floorplan.tcl scripts/ir_floorplan.py
+	@echo "ir: scripts/ir_floorplan.tcl on the final database, log in $(BACK_BUILD)/logs/ir.log"
+	@mkdir -p $(BACK_IR)
+	@rm -f $@
+	@cd $(FLOW_ROOT) && IR_ODB=$(FINAL_ODB) IR_DIR=$(BACK_IR) $(BACK_OPENROAD) scripts/ir_floorplan.tcl > $(BACK_BUILD)/logs/ir.log 2>&1 || { tail -40 $(BACK_BUILD)/logs/ir.log; exit 1; }
+	@cd $(FLOW_ROOT) && python3 scripts/ir_floorplan.py $(BACK_IR) || { mv $@ $@.over; exit 1; }
+
+.PHONY: final-ir
+final-ir: $(BACK_IR)/ir.rpt

@@ -18,20 +18,27 @@ foreach {corner lib_corner} {slow SS fast FF} {
     read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
   }
 }
-read_db $back_dir/route.odb
+read_db $back_dir/eco.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Fill the rows
+# Decap cells placed after routing can break spacing to wires, so only fillers go in.
 set fill_cells {}
 foreach vt $vt_flavours {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach cell {FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
 filler_placement $fill_cells
 check_placement
 global_connect
+
+# Write the hand-off files
+# Extraction drops the router's patches, so the database and DEF are written ahead of it.
+write_db $back_dir/6_final.odb
+write_def $back_dir/6_final.def
+write_verilog $back_dir/6_final.v
 
 # Extract
 # ASAP7 has one set of extraction rules, so both corners read the same SPEF.
@@ -44,11 +51,6 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-
-# Write the hand-off files
-write_db $back_dir/6_final.odb
-write_def $back_dir/6_final.def
-write_verilog $back_dir/6_final.v
 write_sdc $back_dir/6_final.sdc
 
 # Report slack by corner
@@ -57,69 +59,9 @@ foreach corner {slow fast} {
   puts [format "FLOW final: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
     [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-  report_clock_latency -corner $corner > $back_dir/reports/final_latency_$corner.txt
   report_checks -path_delay max -corner $corner -group_path_count 3 -digits 1 > $back_dir/reports/final_setup_$corner.txt
   report_checks -path_delay min -corner $corner -group_path_count 3 -digits 1 > $back_dir/reports/final_hold_$corner.txt
 }
-
-# Report insertion and skew by domain
-# The latency of each register is taken midway between early and late, as the port budgets take it.
-dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-  set arrivals {}
-  dict for {pin corners} $pins {
-    dict for {corner seconds} $corners {
-      dict lappend arrivals $corner [expr {$seconds * 1e12}]
-    }
-  }
-  dict for {corner values} $arrivals {
-    set lowest [tcl::mathfunc::min {*}$values]
-    set highest [tcl::mathfunc::max {*}$values]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    dict set means $clock $corner $mean
-    puts [format "FLOW final: %s %s insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
-      $corner $clock $lowest $highest $mean [expr {$highest - $lowest}]]
-  }
-}
-
-# Report SRAM clock pins
-set macro_report [open $back_dir/reports/final_macro_clock.txt w]
-puts $macro_report "# pin corner arrival_ps lead_on_core_mean_ps"
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![string match *clk [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    set name [$inst getName]/[[$iterm getMTerm] getName]
-    set vertex [lindex [[get_pins $name] vertices] 0]
-    dict for {corner seconds} [dict get [::clock_arrival::at_vertex $vertex rise] core_clk] {
-      set arrival [expr {$seconds * 1e12}]
-      puts $macro_report [format "%s %s %.1f %.1f" $name $corner $arrival [expr {[dict get $means core_clk $corner] - $arrival}]]
-    }
-  }
-}
-close $macro_report
-
-# Report cell area and hold buffers
-set cells 0
-set cell_area 0.0
-set hold_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
-    continue
-  }
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  incr cells
-  set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [$inst getName]]} {
-    set hold_area [expr {$hold_area + $area}]
-  }
-}
-puts [format "FLOW final: %d cells, %.1f um2 cell area, hold buffers %.1f um2 (%.2f%%)" \
-  $cells $cell_area $hold_area [expr {100.0 * $hold_area / $cell_area}]]
 
 # Stream the GDS
 # The platform's KLayout tech is filled in with absolute LEF paths, so the DEF can be read from here.

@@ -3,7 +3,13 @@
 source flow/settings.tcl
 set flow_corner $ir_corner
 source flow/load.tcl
-read_db build/flow/placed.odb
+set ir_odb build/flow/placed.odb
+set ir_dir build/flow/ir
+if {[info exists ::env(IR_ODB)]} {
+  set ir_odb $::env(IR_ODB)
+  set ir_dir $::env(IR_DIR)
+}
+read_db $ir_odb
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 
@@ -31,12 +37,12 @@ set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
 set rows [list [expr {$die_height / 2.0 - $bump_pitch / 2.0}] [expr {$die_height / 2.0 + $bump_pitch / 2.0}]]
-file mkdir build/flow/ir
-set outline [open build/flow/ir/die.txt w]
+file mkdir $ir_dir
+set outline [open $ir_dir/die.txt w]
 puts $outline "$die_width $die_height"
 close $outline
 foreach {net first voltage} [list VDD 0.25 $ir_supply VSS 0.75 0.0] {
-  set sources [open build/flow/ir/$net.loc w]
+  set sources [open $ir_dir/$net.loc w]
   for {set x [expr {$first * $bump_pitch}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
     foreach y $rows {
       puts $sources [format "%.3f,%.3f,%.3f,%.3f" $x $y $bump_pad $voltage]
@@ -49,7 +55,7 @@ foreach {net first voltage} [list VDD 0.25 $ir_supply VSS 0.75 0.0] {
 set_pdnsim_net_voltage -net VDD -voltage $ir_supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 foreach net {VDD VSS} {
-  analyze_power_grid -net $net -vsrc build/flow/ir/$net.loc -voltage_file build/flow/ir/$net.voltage.csv
+  analyze_power_grid -net $net -vsrc $ir_dir/$net.loc -voltage_file $ir_dir/$net.voltage.csv
 }
-report_power > build/flow/ir/power.txt
-puts "FLOW ir: voltages in build/flow/ir"
+report_power > $ir_dir/power.txt
+puts "FLOW ir: voltages in $ir_dir"

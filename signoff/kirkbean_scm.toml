@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow_back/6_final.odb"
+gds = "build/flow_back/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
