@@ -132,4 +132,30 @@ The project's clock report on ``cts_6`` (late arrival at SS, placement parasitic
 
 None was kept. The buffers for the gates landed up to 70 ps from their targets, because no ungated net within 40 um arrives at the 240 ps that the gates need.
 
+The tree was then built from SLVT cells (every clock buffer, and the clock gates swapped from RVT), which cut the delay of each stage instead of the number of stages. The flow also frees ``scan_en`` after reading the functional SDC from then on, so that hold repair sees the flop-to-flop scan links that shift mode times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``core_clk`` SS insertion
+     - Skew SS
+     - ``reg_clk`` SS insertion
+     - Hold buffers
+     - SLVT share
+   * - ``cts_6``, LVT tree
+     - 378.0 ps
+     - 63.4 ps
+     - 349.6 ps
+     - 3,259 (3.13%)
+     - 14.3%
+   * - ``cts_7``, SLVT tree
+     - 314.4 ps
+     - 49.6 ps
+     - 282.2 ps
+     - 2,584 (2.51%)
+     - 17.9%
+
+Both rows come from the project's clock report on placement parasitics. In ``cts_7`` setup after repair is +20.2 ps at SS and hold +2.9 ps at FF, with the scan links included.
+
 An attempt to move each clock gate up its own subtree, to pull the gated branches (85 to 98 ps from gate to flop) onto the core mean, made the latest flops later. A gate moved to a net higher up adds a long wire to that net, which slows every branch below it, so it was dropped.

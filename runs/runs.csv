@@ -12,3 +12,5 @@ cts_6,2026-12-25,passed,cts,11.2,0.0,3.3,,,7581.4,,each SRAM clock pin on its ow
 cts_try_a,2026-12-25,dropped,cts,,,,,,,,sink clusters at most 25 um across; core_clk SS insertion 389.8 ps late arrival and skew 77.6 ps
 cts_try_b,2026-12-25,dropped,cts,,,,,,,,no level balancing; core_clk SS insertion 379.4 ps and skew 64.0 ps
 cts_try_c,2026-12-25,dropped,cts,,,,,,,,clock gates fed through buffers of their own; core_clk SS insertion 403.1 ps and skew 83.9 ps
+cts_try_d,2026-12-25,passed,cts,,,,,,,,every clock buffer and gate SLVT; core_clk SS insertion 314.6 ps late arrival and skew 48.3 ps before repair
+cts_7,2026-12-25,passed,cts,20.2,0.0,2.9,,,7518.8,,SLVT tree and scan links in hold repair; core_clk SS insertion 314.4 ps and skew 49.6 ps (clock report, placement parasitics); 2584 hold buffers (2.51%); SLVT 17.9% of cells
