@@ -91,9 +91,7 @@ if {[file exists $back_dir/reports/route_drc.rpt]} {
 }
 puts "FLOW route: detailed route, $drc_count DRC violations"
 
-# Check antennas
-# The ASAP7 technology LEF carries no antenna rules, so there is nothing to repair and this check
-# only records that fact.
-check_antennas -report_file $back_dir/reports/antenna.rpt
-
+# Leave antennas to sign-off
+# The ASAP7 technology LEF has no antenna rules, and check_antennas ran for over 40 minutes on
+# one thread here without finishing, so the stage writes its database without it.
 write_db $back_dir/route.odb
