@@ -28,6 +28,6 @@ signoff-early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB) -j $(JOBS)
 
 signoff:
-	JOBS=$(JOBS) bash scripts/signoff_checks.sh
+	JOBS=$(JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff_checks.sh
 
 .PHONY: help test bench model model-test signoff signoff-early

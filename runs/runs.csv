@@ -14,3 +14,8 @@ cts_try_b,2026-12-25,dropped,cts,,,,,,,,no level balancing; core_clk SS insertio
 cts_try_c,2026-12-25,dropped,cts,,,,,,,,clock gates fed through buffers of their own; core_clk SS insertion 403.1 ps and skew 83.9 ps
 cts_try_d,2026-12-25,passed,cts,,,,,,,,every clock buffer and gate SLVT; core_clk SS insertion 314.6 ps late arrival and skew 48.3 ps before repair
 cts_7,2026-12-25,passed,cts,20.2,0.0,2.9,,,7518.8,,SLVT tree and scan links in hold repair; core_clk SS insertion 314.4 ps and skew 49.6 ps (clock report, placement parasitics); 2584 hold buffers (2.51%); SLVT 17.9% of cells
+route_3,2026-12-25,stopped,route,14.5,0.0,3.4,0,0,,,detailed route clean after 7 passes (33 min); check_antennas then ran 40 min on one thread without finishing and the run was stopped before writing the database
+route_4,2026-12-25,passed,route,14.5,0.0,3.4,0,0,,,same route without check_antennas; figures after repair on global routes
+eco_1,2026-12-25,passed,eco,9.2,0.0,-0.2,,0,,,extracted route missed FF hold by 0.2 ps at one endpoint; 14 cells changed and 28 nets rerouted clean
+final_1,2026-12-25,passed,final,10.2,0.0,2.1,,0,7524.1,54181,fill GDS DEF views and IR; flow's own timing with both corners loaded
+signoff_1,2026-12-25,open,signoff,10.2,0.0,-4.3,0,0,7360.3,54181,whole sign-off in func shift capture at SS TT FF; open: hold in shift and capture at FF (2 endpoints -4.3 ps) and scan_en slew; own checks 238 passed

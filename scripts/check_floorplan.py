@@ -86,6 +86,11 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# Decode routed wires
+# A path start sets the layer and each via moves it, so the layer is read after each of those.
+set decoder [odb::dbWireDecoder]
+set path_opcodes [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+  $::odb::dbWireDecoder_VWIRE $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]
 foreach net [$block getNets] {
   set layers {}
   foreach swire [$net getSWires] {
@@ -97,8 +102,11 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      lappend layers [[$shape getTechLayer] getName]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in $path_opcodes} {
+        lappend layers [[$decoder getLayer] getName]
+      }
     }
   }
   if {[llength $layers]} {

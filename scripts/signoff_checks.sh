@@ -6,6 +6,8 @@ cd "$(dirname "$0")/.."
 CONFIG=signoff/kirkbean_scm.toml
 OUT=build/signoff_checks
 JOBS=${JOBS:-8}
+# Extra flags for the sign-off run, such as --record
+SIGNOFF_FLAGS=${SIGNOFF_FLAGS:-}
 mkdir -p "$OUT"
 passed=0
 failed=0
@@ -29,7 +31,7 @@ run_step() {
 # Only SIGNOFF PASS signs off
 # An open item exits 0, so the verdict line decides.
 signoff_step() {
-  signoff run "$CONFIG" -j "$JOBS"
+  signoff run "$CONFIG" -j "$JOBS" $SIGNOFF_FLAGS
   local status=$?
   [ $status -eq 0 ] || return 1
   tail -n 1 "$OUT/signoff.log" | grep -q "^SIGNOFF PASS"

@@ -2,43 +2,45 @@
 
 kirkbean-scm is a 400 Gb/s shared-context message multiplexer for an HPC NIC. It takes message descriptors and 64-byte payload segments from the host queue block, keeps the messages of each sender and peer pair in sequence order, binds each pair to one of a small pool of transport contexts, and sends one 576-bit flit per 1.25 ns cycle to the transport engine. It is one flat hardened block in ASAP7 at 800 MHz, about 50,000 cells and 15 SRAM macros, in a 4:1 strip.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/final.png)
 
-The block is **not signed off**. This repository holds the trial netlist: the specification, the RTL, the testbench, the protocol models, the constraints by mode and the flow through placement, with first trials of the clock tree and routing. GDS and the whole sign-off run are open (see Status).
+The block is **not signed off**. It is routed to GDS, and the whole sign-off run in the modes func, shift and capture at SS, TT and FF ends open on two items (see Status). The RTL is frozen at commit 170d09d.
 
 ## Targets and results
 
-Figures name the run that gave them. Runs are in `runs/` (table `runs/runs.csv`), and the commit is the one this README is in unless a row says otherwise.
+Figures name the run that gave them. Runs are in `runs/` (table `runs/runs.csv`), and the figures come from the final database of commit 0dc4a1f, on which `signoff_1` ran (`runs/signoff_1.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | at least 400 Gb/s | 409.6 Gb/s | `signoff --only bench`, run `test=workload` |
-| First flit after its descriptor, uncontended | at most 9 cycles | 8 cycles | `signoff --only bench`, run `test=latency` |
-| Setup at SS, func, 800 MHz (placed, ideal clocks) | slack at least 0 | +34.1 ps | `place_rtl_48586` |
-| Hold at SS and FF | slack at least 0 | not measured yet (no routed database) | |
-| Clock insertion, core_clk at SS, before routing | at most 350 ps | 304 to 356 ps (trial on the 32-context placement) | `cts_4`, `runs/clock_tree.rst` |
-| Core skew across flops, before routing | at most 80 ps | 52 ps (same trial) | `cts_4` |
-| SLVT share of cells (placed) | at most 35% | 15.6% | `place_rtl_48586` |
-| Hold buffers, before routing | under 10% of cell area | 3.23% (same trial) | `cts_4` |
-| Static IR drop per rail at TT (estimate: SRAM power figures, default activity, no clock tree) | at most 3% | 1.98% VDD, 1.91% VSS | `place_rtl_48586`, `runs/ir_floorplan.png` |
-| Starting utilization | 54% | 54.0% | floorplan report |
-| Cells as placed (taps and fill aside), `NUM_CTX` = 20 | about 50,000 | 49,361 | `place_rtl_48586`, `runs/cell_count.rst` |
-| RTL line and branch coverage | at least 90% | 99.6% / 99.3% | `signoff --only coverage,mutants` |
-| Mutants caught, all / control | at least 85% / 70% | 100% / 85% | `signoff --only coverage,mutants` |
+| Throughput, workload run | at least 400 Gb/s | 409.3 Gb/s | `signoff_1`, bench `test=workload` |
+| First flit after its descriptor, uncontended | at most 9 cycles | 8 cycles | `signoff_1`, bench `test=latency` |
+| Setup at SS, func, extracted | slack at least 0 | +10.2 ps | `signoff_1` |
+| Hold at SS and FF, every mode | slack at least 0 | +2.1 ps in func at FF; **-4.3 ps** in shift and capture at FF (2 endpoints) | `signoff_1` |
+| Clock insertion at SS, `core_clk` / `reg_clk` | at most 350 / 420 ps | 281.6 / 243.0 ps | `signoff_1`, own clock report |
+| Core skew across flops | at most 80 ps | 52.2 ps at SS, 35.8 ps at FF | `signoff_1`, own clock report |
+| SRAM clock pins against their launching and capturing flops | within the 80 ps skew window | all 26 pins within it | `signoff_1`, own clock report |
+| SLVT share of cells | at most 35% | 17.9% | `signoff_1`, own cell report |
+| Hold buffers | under 10% of cell area | 2.57% | `signoff_1`, own cell report |
+| Static IR drop per rail (estimate: SRAM power figures) | at most 3% | 1.81% (sign-off); 2.06% VDD, 1.96% VSS with bump feeds | `signoff_1`, `runs/ir_final.png` |
+| Starting utilization, outline at RTL freeze | 54% | 54.0%; die 300.186 x 74.520 um (22,369.9 um2), core 295.866 x 70.200 um (20,769.8 um2) | `runs/rtl_freeze.rst` |
+| Cells, `NUM_CTX` = 20 | about 50,000 | 44,554 logic cells; 54,181 placed with taps, clock and hold buffers | `signoff_1` |
+| Slew on every pin | Liberty's limits | **`scan_en` net 392 ns at 8,574 pins** | `signoff_1` |
+| RTL line and branch coverage | at least 90% | 99.6% / 99.3% | `signoff_1` |
+| Mutants caught, all / control | at least 85% / 70% | 100% / 95% | `signoff_1` |
 
 ## Status
 
 Closed:
-- Specification (`doc/plan.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`), integration notes (`doc/integration.rst`).
-- Murphi models of the ordering protocol (`make model`, outside CI; `doc/model.rst`) and the Python reference model (`model/kirkbean_ref.py`, tests in `tests/test_model.py`).
-- RTL of every unit at full size, and the testbench with eleven runs, all passing on RTL, with coverage and mutants above their bars.
-- Constraints for the modes func, shift and capture, synthesis, floorplan, macro and pin placement, power grid, taps, scan flop swap and placement, with the early sign-off passing on the placed database.
+- Specification (`doc/plan.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`), integration notes (`doc/integration.rst`), Murphi models (`make model`, outside CI) and the Python reference model.
+- RTL of every unit at full size, frozen at 170d09d. After the freeze an RTL change needs a reason from a report, a review or a failing test.
+- Testbench with eleven runs, passing on RTL and on the synthesized and final netlists, with coverage and mutants in CI. No coverage exclusion is used. One control mutant survives (the descriptor register's load enable), argued equivalent in the commit that added the last checks.
+- The flow from synthesis to GDS: scan stitching in 8 chains, an SLVT clock tree built as the plan draws it, repair at SS and FF, routing on M1 to M7 with no violation, a scripted ECO on the routed database, fill, GDS, DEF and the hand-off views.
+- In `signoff_1`: design, bench, coverage, mutants, gate-level simulation, equivalence, the RTL match, structure, crossings, placement, macros, grid, routing, antenna, power, IR, DRC, LVS, corners, parasitics, clocks, SDC, constraints, exceptions and goals pass, and setup passes in every mode and corner. The project's own checks (clock report, SLVT share, hold buffers, floorplan, chains and outline, scan shift, four-state simulation) pass.
 
-Open:
-- Scan stitching, the clock tree, routing and GDS have scripted stages (`flow/back.mk`), tried once on the placement at 32 contexts, before `NUM_CTX` moved to 20. Their figures above come from that trial, and the highest core_clk arrival (356 ps) is over the 350 ps limit. Global routing had no overflow, and detailed routing stalled at 48 violations and was stopped (`runs/route.rst`), so there is no routed database or GDS. They have not been run on the committed RTL, and no whole sign-off run exists yet in any mode (`signoff/pending`).
-- The project's own scripts for the clock report, SLVT share, hold-buffer area, scan shift and the four-state simulation are not written yet.
-- Three control mutants survive (two on the next-last flag of the segment table, one probably equivalent on the descriptor register's load enable), with the bars met at 100% and 85%.
-- RTL freeze is not declared, and the outline has not joined the locked limits.
+Open (`signoff/pending`):
+- Hold in shift and capture at FF misses by 4.3 ps on two AXI4-Lite input paths into the register domain, because the flow repairs hold in the functional mode only.
+- `scan_en` drives every scan enable as one unbuffered net, so every mode fails the slew limit on it.
+- The outline has not joined the locked limits.
 
 ## Using it
 
@@ -50,7 +52,7 @@ You need the tools of the machine image: OpenROAD-flow-scripts in `$FLOW_HOME`, 
 | `make bench` | the testbench on RTL with Verilator, outside sign-off |
 | `make model` | the Murphi models (about 4 minutes) |
 | `make place` | synthesis through detailed placement, in `build/flow/` |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | builds to GDS and the hand-off views, runs the whole sign-off and the project's own checks, and fails unless the verdict is `SIGNOFF PASS` |
 
 `build/` is scratch and never committed. Each flow stage reruns only when the content of its inputs changes.
 
@@ -63,7 +65,7 @@ You need the tools of the machine image: OpenROAD-flow-scripts in `$FLOW_HOME`, 
 | `model/` | Python reference model and Murphi models |
 | `constraints/` | SDC for the modes func, shift and capture |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
-| `scripts/` | CI checks, floorplan check, IR analysis at floorplan |
+| `scripts/` | CI checks, the project's own target checks, scan shift and four-state simulations, IR analysis, layout picture |
 | `signoff/` | sign-off configuration, the locked limits, open items |
 | `doc/` | specification and notes (reStructuredText) |
 | `runs/` | run table and records |
