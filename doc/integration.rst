@@ -3,6 +3,11 @@ Integration notes
 
 These notes are for you if you place kirkbean_scm in the NIC. The NIC carries one instance per 400G port, and the two-port product carries two. Each instance is a hard block with its own views (GDS, LEF, Liberty, netlist, SPEF and SDC) from ``make views``.
 
+Views
+-----
+
+``make views`` writes them into ``build/flow_back/views/``: the GDS, an abstract LEF, the netlist, the extracted SPEF, the SDC and a timing model for each of the slow and fast corners. Each timing model is written in a session with only its own corner loaded and without the port driving cells, which the top level supplies. The clock reaches the block's registers about 282 ps after ``clk`` at SS and 190 ps at FF (run ``signoff_1``), so a top-level tree must allow for that insertion.
+
 Neighbours and edges
 --------------------
 
