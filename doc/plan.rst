@@ -445,7 +445,7 @@ Every flop is a scan flop, in 8 balanced chains stitched by placement from the w
 Routing and ECO
 ---------------
 
-Signals route on M2 to M7 and clocks on M4 to M7, with M1 left to pin access and rails. Timing is repaired at SS and FF after the tree and again on the global routes. The flow reads the functional SDC with ``scan_en`` freed, so that hold repair also covers the flop-to-flop scan links that the shift mode times. The routed database then passes through a scripted ECO, once in the functional mode and once in shift, each on freshly extracted parasitics. Each pass repairs slew, capacitance and fanout, setup and hold where they miss, legalizes only the new and resized cells, and routes again only the nets that touch them. The ASAP7 technology LEF has no antenna rules, so the flow does not run an antenna repair, and sign-off checks antennas on the routed wires.
+Signals route on M2 to M7 and clocks on M4 to M7, with M1 left to pin access and rails. Timing is repaired at SS and FF after the tree and again on the global routes. The flow reads the functional SDC with ``scan_en`` freed, so that hold repair also covers the flop-to-flop scan links that the shift mode times. The routed database then passes through a scripted ECO in the functional mode, on parasitics extracted in a session of their own. It repairs setup and hold where they miss, legalizes only the new and resized cells, and routes again only the nets that touch them. The ASAP7 technology LEF has no antenna rules, so the flow does not run an antenna repair, and sign-off checks antennas on the routed wires.
 
 Verification
 ------------

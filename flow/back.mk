@@ -10,7 +10,7 @@ FINAL_GDS := $(BACK_BUILD)/6_final.gds
 BACK_STITCH_INPUTS := $(PLACED_ODB) flow/stitch.tcl flow/settings.tcl
 BACK_CTS_INPUTS := $(BACK_BUILD)/stitch.odb flow/cts.tcl flow/settings.tcl constraints/func.sdc
 BACK_ROUTE_INPUTS := $(BACK_BUILD)/cts.odb flow/route.tcl flow/settings.tcl constraints/func.sdc
-BACK_ECO_INPUTS := $(BACK_BUILD)/route.odb flow/extract.tcl flow/eco.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+BACK_ECO_INPUTS := $(BACK_BUILD)/route.odb flow/extract.tcl flow/eco.tcl flow/settings.tcl constraints/func.sdc
 BACK_FINAL_INPUTS := $(BACK_BUILD)/eco.odb flow/final.tcl flow/settings.tcl constraints/func.sdc
 
 # Hash stamps
@@ -33,16 +33,12 @@ endef
 $(eval $(call back_stage,stitch.odb,stitch,flow/stitch.tcl))
 $(eval $(call back_stage,cts.odb,cts,flow/cts.tcl))
 $(eval $(call back_stage,route.odb,route,flow/route.tcl))
-# The ECO runs once in the functional mode and once in shift, each on parasitics that a session
-# of their own extracted, since extraction drops the router's patches.
-BACK_ECO_SESSION = cd $(FLOW_ROOT) && $(2) $(BACK_OPENROAD) $(1) >> $(BACK_BUILD)/logs/eco.log 2>&1 || { rm -f $(BACK_BUILD)/eco.odb; tail -40 $(BACK_BUILD)/logs/eco.log; exit 1; }
+# The ECO reads parasitics that a session of their own extracted.
 $(BACK_BUILD)/eco.odb: $(BACK_BUILD)/eco.hash
-	@echo "eco: flow/extract.tcl and flow/eco.tcl in func and shift, log in $(BACK_BUILD)/logs/eco.log"
-	@rm -f $(BACK_BUILD)/logs/eco.log
-	@$(call BACK_ECO_SESSION,flow/extract.tcl,EXTRACT_ODB=$(BACK_BUILD)/route.odb EXTRACT_SPEF=$(BACK_BUILD)/eco/route.spef)
-	@$(call BACK_ECO_SESSION,flow/eco.tcl,ECO_MODE=func ECO_IN=$(BACK_BUILD)/route.odb ECO_SPEF=$(BACK_BUILD)/eco/route.spef ECO_OUT=$(BACK_BUILD)/eco_func.odb)
-	@$(call BACK_ECO_SESSION,flow/extract.tcl,EXTRACT_ODB=$(BACK_BUILD)/eco_func.odb EXTRACT_SPEF=$(BACK_BUILD)/eco/eco_func.spef)
-	@$(call BACK_ECO_SESSION,flow/eco.tcl,ECO_MODE=shift ECO_IN=$(BACK_BUILD)/eco_func.odb ECO_SPEF=$(BACK_BUILD)/eco/eco_func.spef ECO_OUT=$(BACK_BUILD)/eco.odb)
+	@echo "eco: flow/extract.tcl and flow/eco.tcl, log in $(BACK_BUILD)/logs/eco.log"
+	@cd $(FLOW_ROOT) && EXTRACT_ODB=$(BACK_BUILD)/route.odb EXTRACT_SPEF=$(BACK_BUILD)/eco/route.spef \
+	  $(BACK_OPENROAD) flow/extract.tcl > $(BACK_BUILD)/logs/eco_extract.log 2>&1 || { tail -40 $(BACK_BUILD)/logs/eco_extract.log; exit 1; }
+	@cd $(FLOW_ROOT) && $(BACK_OPENROAD) flow/eco.tcl > $(BACK_BUILD)/logs/eco.log 2>&1 || { rm -f $(BACK_BUILD)/eco.odb; tail -40 $(BACK_BUILD)/logs/eco.log; exit 1; }
 	@grep -E "^(FLOW|\[ERROR)" $(FLOW_ROOT)/$(BACK_BUILD)/logs/eco.log || true
 $(eval $(call back_stage,6_final.odb,final,flow/final.tcl))
 

@@ -2,8 +2,7 @@
 
 source flow/settings.tcl
 set back_dir build/flow_back
-set mode $::env(ECO_MODE)
-set sdc_file constraints/$mode.sdc
+set sdc_file constraints/func.sdc
 
 # Read both corners
 define_corners slow fast
@@ -19,14 +18,12 @@ foreach {corner lib_corner} {slow SS fast FF} {
     read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
   }
 }
-read_db $::env(ECO_IN)
+read_db $back_dir/route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 # Time the shift paths too
 # The functional SDC holds scan_en at 0, which hides the short flop-to-flop scan links from hold repair.
-if {$mode eq "func"} {
-  unset_case_analysis [get_ports scan_en]
-}
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
@@ -35,12 +32,12 @@ set block [ord::get_db_block]
 # Read the extracted wires
 # ASAP7 has one set of extraction rules, so both corners read the same SPEF.
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
+  read_spef -corner $corner $back_dir/eco/route.spef
 }
 
 proc report_slack {when} {
   foreach corner {slow fast} {
-    puts [format "FLOW eco: %s %s, %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $::mode $when $corner \
+    puts [format "FLOW eco: %s, %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $when $corner \
       [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
       [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
   }
@@ -50,13 +47,9 @@ report_slack "routed"
 # Skip a clean database
 set setup [tcl::mathfunc::min [worst_slack -max -corner slow] [worst_slack -max -corner fast]]
 set hold [tcl::mathfunc::min [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
-# Count electrical misses
-# The SDC sets no fanout limit, and counting fanout misses without one crashes the timer.
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "FLOW eco: $mode, $electrical slew and capacitance violations"
-if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0} {
-  puts "FLOW eco: $mode, no violations, database passed on unchanged"
-  file copy -force $::env(ECO_IN) $::env(ECO_OUT)
+if {$setup >= 0.0 && $hold >= 0.0} {
+  puts "FLOW eco: no violations, database passed on unchanged"
+  file copy -force $back_dir/route.odb $back_dir/eco.odb
   exit
 }
 
@@ -68,12 +61,7 @@ foreach inst [$block getInsts] {
 # Repair against the extracted wires
 # Unchanged cells are locked, so legalization moves only new and resized cells.
 global_route -start_incremental
-if {$electrical > 0} {
-  repair_design
-}
-if {$setup < 0.0} {
-  repair_timing -setup -repair_tns 100
-}
+repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 2 -max_buffer_percent 2
 set locked {}
 foreach inst [$block getInsts] {
@@ -115,8 +103,8 @@ puts "FLOW eco: $changed cells new, resized or moved, [dict size $dirty] nets to
 global_route -end_incremental
 
 # Route the changed nets
-detailed_route -output_drc $back_dir/reports/eco_${mode}_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $back_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_placement
 
-write_db $::env(ECO_OUT)
-puts "FLOW eco: $mode, repaired database written"
+write_db $back_dir/eco.odb
+puts "FLOW eco: repaired database written"

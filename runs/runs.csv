@@ -19,3 +19,4 @@ route_4,2026-12-25,passed,route,14.5,0.0,3.4,0,0,,,same route without check_ante
 eco_1,2026-12-25,passed,eco,9.2,0.0,-0.2,,0,,,extracted route missed FF hold by 0.2 ps at one endpoint; 14 cells changed and 28 nets rerouted clean
 final_1,2026-12-25,passed,final,10.2,0.0,2.1,,0,7524.1,54181,fill GDS DEF views and IR; flow's own timing with both corners loaded
 signoff_1,2026-12-25,open,signoff,10.2,0.0,-4.3,0,0,7360.3,54181,whole sign-off in func shift capture at SS TT FF; open: hold in shift and capture at FF (2 endpoints -4.3 ps) and scan_en slew; own checks 238 passed
+eco_2,2026-12-25,failed,eco,9.2,0.0,-0.2,,463,,,ECO in func then shift: repair_design put 416 buffers on scan_en and 14 hold buffers; detailed route stopped in its third pass on DRT-1231 at u_lists.next_msg[408]/SI; flow reverted to the single functional ECO

@@ -40,6 +40,7 @@ Closed:
 Open (`signoff/pending`):
 - Hold in shift and capture at FF misses by 4.3 ps on two AXI4-Lite input paths into the register domain, because the flow repairs hold in the functional mode only.
 - `scan_en` drives every scan enable as one unbuffered net, so every mode fails the slew limit on it.
+- An ECO that buffers `scan_en` and then repairs hold in shift mode was tried once (`runs/eco_2.rst`). It placed 416 buffers on `scan_en` but its detailed route stopped on a pin without an access point (DRT-1231), so the committed flow still runs the functional ECO only.
 - The outline has not joined the locked limits.
 
 ## Using it
