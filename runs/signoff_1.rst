@@ -76,3 +76,5 @@ On the same database (``scripts/own_checks.sh``, ``scripts/scan_shift.sh``, ``sc
      - under 10%
 
 238 items passed and none failed, including every SRAM clock pin within 80 ps of its launching and capturing flops, 8 chains of 1,067 or 1,068 cells traced from ``scan_in`` to ``scan_out``, the outline equal to the placed one, and signal wires on M1 to M7 only. The scan shift simulation pushed 1,196 bits through all 8 chains without a mismatch (68 s), and the four-state simulation saw no unknown on any control output in 600 cycles after reset (16 s). The IR map of the final database is ``runs/ir_final.png`` (2.06% on VDD, 1.96% on VSS with the bump model of the specification, against sign-off's 1.81%).
+
+Each of these scripts was also run in its ``--self-test`` mode on the same final database, which builds a bad copy for every check and expects it to fail: ``own_checks.sh --self-test`` gave 8 passed, 0 failed (SLVT share, hold-buffer area, a late SRAM clock pin, a delay cell in a leaf clock net, a cut scan input, a missing lockup latch, a widened die, a missing database), ``scan_shift.sh --self-test`` caught a scan input moved two places up chain 2 in both the chain trace and the simulation, and ``four_state.sh --self-test`` caught ``reg_phase`` unknown after its flop lost its input.
