@@ -64,3 +64,8 @@ min = 400.0
 [[goal]]
 figure = "bench_first_flit_latency_cycles"
 max = 9
+
+# Outline fixed at RTL freeze from the 54% starting utilization: die 300.186 x 74.520 um.
+[[goal]]
+figure = "die_area_um2"
+max = 22370.0
