@@ -7,10 +7,11 @@ FINAL_ODB := $(BACK_BUILD)/6_final.odb
 FINAL_GDS := $(BACK_BUILD)/6_final.gds
 
 # Stage inputs
-BACK_STITCH_INPUTS := $(PLACED_ODB) flow/stitch.tcl flow/settings.tcl
-BACK_CTS_INPUTS := $(BACK_BUILD)/stitch.odb flow/cts.tcl flow/settings.tcl constraints/func.sdc
+BACK_STITCH_INPUTS := $(PLACED_ODB) flow/stitch.tcl flow/settings.tcl constraints/shift.sdc
+BACK_MODE_SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
+BACK_CTS_INPUTS := $(BACK_BUILD)/stitch.odb flow/cts.tcl flow/hold.tcl flow/settings.tcl $(BACK_MODE_SDC)
 BACK_ROUTE_INPUTS := $(BACK_BUILD)/cts.odb flow/route.tcl flow/settings.tcl constraints/func.sdc
-BACK_ECO_INPUTS := $(BACK_BUILD)/route.odb flow/extract.tcl flow/eco.tcl flow/settings.tcl constraints/func.sdc
+BACK_ECO_INPUTS := $(BACK_BUILD)/route.odb flow/extract.tcl flow/eco.tcl flow/settings.tcl $(BACK_MODE_SDC)
 BACK_FINAL_INPUTS := $(BACK_BUILD)/eco.odb flow/final.tcl flow/settings.tcl constraints/func.sdc
 
 # Hash stamps
@@ -31,15 +32,38 @@ $(BACK_BUILD)/$(1): $(BACK_BUILD)/$(2).hash
 endef
 
 $(eval $(call back_stage,stitch.odb,stitch,flow/stitch.tcl))
-$(eval $(call back_stage,cts.odb,cts,flow/cts.tcl))
+# The tree is repaired in func, then hold is repaired in shift and capture, and func is timed again
+# last, each pass in a session of its own because a session holds one mode.
+$(BACK_BUILD)/cts.odb: $(BACK_BUILD)/cts.hash
+	@echo "cts: flow/cts.tcl, then flow/hold.tcl in shift, capture and func, logs in $(BACK_BUILD)/logs/cts*.log"
+	@cd $(FLOW_ROOT) && $(BACK_OPENROAD) flow/cts.tcl > $(BACK_BUILD)/logs/cts.log 2>&1 || { rm -f $(BACK_BUILD)/cts.odb; tail -40 $(BACK_BUILD)/logs/cts.log; exit 1; }
+	@grep -E "^(FLOW|\[ERROR)" $(FLOW_ROOT)/$(BACK_BUILD)/logs/cts.log || true
+	@cd $(FLOW_ROOT) && for pass in shift:cts_tree:cts_shift capture:cts_shift:cts_capture func:cts_capture:cts; do \
+	  IFS=: read mode input output <<< "$$pass"; \
+	  HOLD_MODE=$$mode HOLD_IN=$(BACK_BUILD)/$$input.odb HOLD_OUT=$(BACK_BUILD)/$$output.odb \
+	    $(BACK_OPENROAD) flow/hold.tcl > $(BACK_BUILD)/logs/cts_hold_$$mode.log 2>&1 \
+	    || { rm -f $(BACK_BUILD)/cts.odb; tail -40 $(BACK_BUILD)/logs/cts_hold_$$mode.log; exit 1; }; \
+	  grep -E "^(FLOW|\[ERROR)" $(BACK_BUILD)/logs/cts_hold_$$mode.log || true; \
+	done
 $(eval $(call back_stage,route.odb,route,flow/route.tcl))
-# The ECO reads parasitics that a session of their own extracted.
+# The ECO runs once in each mode, on parasitics that a session of their own extracted. A pass that
+# changed the database has it extracted again for the next.
 $(BACK_BUILD)/eco.odb: $(BACK_BUILD)/eco.hash
-	@echo "eco: flow/extract.tcl and flow/eco.tcl, log in $(BACK_BUILD)/logs/eco.log"
-	@cd $(FLOW_ROOT) && EXTRACT_ODB=$(BACK_BUILD)/route.odb EXTRACT_SPEF=$(BACK_BUILD)/eco/route.spef \
-	  $(BACK_OPENROAD) flow/extract.tcl > $(BACK_BUILD)/logs/eco_extract.log 2>&1 || { tail -40 $(BACK_BUILD)/logs/eco_extract.log; exit 1; }
-	@cd $(FLOW_ROOT) && $(BACK_OPENROAD) flow/eco.tcl > $(BACK_BUILD)/logs/eco.log 2>&1 || { rm -f $(BACK_BUILD)/eco.odb; tail -40 $(BACK_BUILD)/logs/eco.log; exit 1; }
-	@grep -E "^(FLOW|\[ERROR)" $(FLOW_ROOT)/$(BACK_BUILD)/logs/eco.log || true
+	@echo "eco: flow/extract.tcl and flow/eco.tcl in func, shift and capture, logs in $(BACK_BUILD)/logs/eco*.log"
+	@mkdir -p $(BACK_BUILD)/eco
+	@cd $(FLOW_ROOT) && rm -f $(BACK_BUILD)/eco/*.changed && input=$(BACK_BUILD)/route.odb && extract=1 && \
+	for mode in func shift capture; do \
+	  spef=$(BACK_BUILD)/eco/$$(basename $$input .odb).spef; \
+	  if [ $$extract = 1 ]; then \
+	    EXTRACT_ODB=$$input EXTRACT_SPEF=$$spef $(BACK_OPENROAD) flow/extract.tcl > $(BACK_BUILD)/logs/eco_extract_$$mode.log 2>&1 \
+	      || { rm -f $(BACK_BUILD)/eco.odb; tail -40 $(BACK_BUILD)/logs/eco_extract_$$mode.log; exit 1; }; \
+	  fi; \
+	  output=$(BACK_BUILD)/eco/eco_$$mode.odb; \
+	  ECO_MODE=$$mode ECO_IN=$$input ECO_SPEF=$$spef ECO_OUT=$$output $(BACK_OPENROAD) flow/eco.tcl > $(BACK_BUILD)/logs/eco_$$mode.log 2>&1 \
+	    || { rm -f $(BACK_BUILD)/eco.odb; tail -40 $(BACK_BUILD)/logs/eco_$$mode.log; exit 1; }; \
+	  grep -E "^(FLOW|\[ERROR)" $(BACK_BUILD)/logs/eco_$$mode.log || true; \
+	  if [ -e $$output.changed ]; then extract=1; input=$$output; else extract=0; fi; \
+	done && cp $$input $(BACK_BUILD)/eco.odb
 $(eval $(call back_stage,6_final.odb,final,flow/final.tcl))
 
 # GDS

@@ -1,7 +1,7 @@
 # Clock tree and post-tree repair
 
 source flow/settings.tcl
-set back_dir build/flow_back
+set back_dir [expr {[info exists ::env(BACK_DIR)] ? $::env(BACK_DIR) : "build/flow_back"}]
 set sdc_file constraints/func.sdc
 
 # Read both corners
@@ -292,7 +292,7 @@ optimize_mirroring
 check_placement
 estimate_parasitics -placement
 
-write_db $back_dir/cts.odb
+write_db $back_dir/cts_tree.odb
 
 # Report slack by corner
 foreach corner {slow fast} {

@@ -1,8 +1,8 @@
-# Timing ECO on the routed database
+# Timing ECO on the routed database in one mode
 
 source flow/settings.tcl
-set back_dir build/flow_back
-set sdc_file constraints/func.sdc
+set back_dir [expr {[info exists ::env(BACK_DIR)] ? $::env(BACK_DIR) : "build/flow_back"}]
+set mode $::env(ECO_MODE)
 
 # Read both corners
 define_corners slow fast
@@ -18,38 +18,45 @@ foreach {corner lib_corner} {slow SS fast FF} {
     read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
   }
 }
-read_db $back_dir/route.odb
+read_db $::env(ECO_IN)
 set ::clock_tree_built 1
-read_sdc $sdc_file
-# Time the shift paths too
+read_sdc constraints/$mode.sdc
+# Time the scan links in func too
 # The functional SDC holds scan_en at 0, which hides the short flop-to-flop scan links from hold repair.
-unset_case_analysis [get_ports scan_en]
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Read the extracted wires
 # ASAP7 has one set of extraction rules, so both corners read the same SPEF.
 foreach corner {slow fast} {
-  read_spef -corner $corner $back_dir/eco/route.spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 
 proc report_slack {when} {
   foreach corner {slow fast} {
-    puts [format "FLOW eco: %s, %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $when $corner \
-      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    puts [format "FLOW eco: %s %s, %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+      $::mode $when $corner [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
       [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
   }
 }
-report_slack "routed"
+report_slack routed
 
-# Skip a clean database
+# Pass a clean database on
+# The test modes run at 10 ns, so only their hold is judged here.
 set setup [tcl::mathfunc::min [worst_slack -max -corner slow] [worst_slack -max -corner fast]]
 set hold [tcl::mathfunc::min [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+if {$mode ne "func"} {
+  set setup 0.0
+}
 if {$setup >= 0.0 && $hold >= 0.0} {
-  puts "FLOW eco: no violations, database passed on unchanged"
-  file copy -force $back_dir/route.odb $back_dir/eco.odb
+  puts "FLOW eco: $mode, no violations, database passed on unchanged"
+  file copy -force $::env(ECO_IN) $::env(ECO_OUT)
   exit
 }
 
@@ -61,7 +68,9 @@ foreach inst [$block getInsts] {
 # Repair against the extracted wires
 # Unchanged cells are locked, so legalization moves only new and resized cells.
 global_route -start_incremental
-repair_timing -setup -repair_tns 100
+if {$mode eq "func"} {
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal
+}
 repair_timing -hold -hold_margin 2 -max_buffer_percent 2
 set locked {}
 foreach inst [$block getInsts] {
@@ -77,15 +86,46 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Drop the wires of every net at a changed cell
-set changed 0
-set dirty {}
+# Find the changed cells and their row neighbours
+# A cell legalized beside a routed pin can take that pin's only access point (DRT-1231), so the
+# nets of every cell within a micron of a changed one are routed again as well.
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
-  incr changed
+  lappend changed $inst
+}
+set reach $dbu
+set boxes {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set touched $changed
+set changed_names {}
+foreach inst $changed {
+  dict set changed_names [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [dict exists $changed_names [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend touched $inst
+      break
+    }
+  }
+}
+
+# Drop the wires of every net at those cells
+set dirty {}
+foreach inst $touched {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -99,12 +139,17 @@ dict for {name net} $dirty {
     odb::dbWire_destroy $wire
   }
 }
-puts "FLOW eco: $changed cells new, resized or moved, [dict size $dirty] nets to route again"
+puts "FLOW eco: $mode, [llength $changed] cells new, resized or moved, [llength $touched] with neighbours,\
+ [dict size $dirty] nets to route again"
 global_route -end_incremental
 
 # Route the changed nets
-detailed_route -output_drc $back_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+file mkdir $back_dir/reports
+detailed_route -output_drc $back_dir/reports/eco_${mode}_drc.rpt -droute_end_iter 64 -verbose 1
 check_placement
 
-write_db $back_dir/eco.odb
-puts "FLOW eco: repaired database written"
+write_db $::env(ECO_OUT)
+set marker [open $::env(ECO_OUT).changed w]
+puts $marker "[llength $changed] cells changed in $mode"
+close $marker
+puts "FLOW eco: $mode, repaired database written"

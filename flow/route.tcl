@@ -1,7 +1,7 @@
 # Global and detailed routing
 
 source flow/settings.tcl
-set back_dir build/flow_back
+set back_dir [expr {[info exists ::env(BACK_DIR)] ? $::env(BACK_DIR) : "build/flow_back"}]
 set sdc_file constraints/func.sdc
 
 # Read both corners
@@ -51,7 +51,7 @@ foreach corner {slow fast} {
 }
 
 # Repair against the global routes
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 global_route -start_incremental
 detailed_placement

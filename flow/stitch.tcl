@@ -1,7 +1,7 @@
 # Scan chain stitching
 
 source flow/settings.tcl
-set back_dir build/flow_back
+set back_dir [expr {[info exists ::env(BACK_DIR)] ? $::env(BACK_DIR) : "build/flow_back"}]
 set placed_odb build/flow/placed.odb
 if {[info exists ::env(BACK_PLACED)]} {
   set placed_odb $::env(BACK_PLACED)
@@ -197,9 +197,130 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Build the scan enable tree
+# scan_en reaches every SE pin and every leaf clock gate's test enable, so it gets its own
+# buffer tree: one branch per chain region, four segments along each region and a leaf
+# buffer for every 24 sinks, each driver placed at the centre of what it serves.
+set enable_net [[$block findBTerm $scan_enable_port] getNet]
+set enable_sinks {}
+foreach iterm [$enable_net getITerms] {
+  set box [[$iterm getInst] getBBox]
+  lappend enable_sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set leaf_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set segment_master [$db findMaster BUFx8_ASAP7_75t_L]
+set branch_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set root_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set leaf_size 24
+set segment_count 4
+
+proc centre {entries} {
+  set x 0.0
+  set y 0.0
+  foreach entry $entries {
+    set x [expr {$x + [lindex $entry 1]}]
+    set y [expr {$y + [lindex $entry 2]}]
+  }
+  set count [llength $entries]
+  return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
+}
+
+proc add_driver {block master name location loads} {
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm Y] connect $net
+  foreach load $loads {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return [list [$inst findITerm A] {*}$location]
+}
+
+# Split the sinks into chain regions by height, as the chains are
+set enable_sinks [lsort -integer -decreasing -index 2 $enable_sinks]
+set region_size [expr {([llength $enable_sinks] + $chain_count - 1) / $chain_count}]
+set branches {}
+set leaf_count 0
+for {set region 0} {$region < $chain_count} {incr region} {
+  set members [lrange $enable_sinks [expr {$region * $region_size}] [expr {($region + 1) * $region_size - 1}]]
+  set members [lsort -integer -index 1 $members]
+  set segment_size [expr {([llength $members] + $segment_count - 1) / $segment_count}]
+  set segments {}
+  for {set segment 0} {$segment < $segment_count} {incr segment} {
+    set part [lrange $members [expr {$segment * $segment_size}] [expr {($segment + 1) * $segment_size - 1}]]
+
+    # Cut each segment into leaves along the strip
+    set leaves {}
+    for {set first 0} {$first < [llength $part]} {incr first $leaf_size} {
+      set group [lrange $part $first [expr {$first + $leaf_size - 1}]]
+      lappend leaves [add_driver $block $leaf_master scan_enable_leaf_$leaf_count [centre $group] $group]
+      incr leaf_count
+    }
+    lappend segments [add_driver $block $segment_master scan_enable_segment_${region}_$segment [centre $leaves] $leaves]
+  }
+  lappend branches [add_driver $block $branch_master scan_enable_branch_$region [centre $segments] $segments]
+}
+
+# Drive the branches from the port
+# The root sits on the core edge beside the scan_en pin, on the west.
+set enable_pin [[$block findBTerm $scan_enable_port] getBBox]
+set root_location [list [$core_box xMin] [expr {min([$enable_pin yMin], $core_top - 270)}]]
+set root [add_driver $block $root_master scan_enable_root $root_location $branches]
+[lindex $root 0] connect $enable_net
+puts "FLOW stitch: scan enable tree, [llength $enable_sinks] sinks, 1 root, $chain_count branches,\
+ [expr {$chain_count * $segment_count}] segments, $leaf_count leaves"
+
 # Legalize new cells
 detailed_placement
 check_placement
 puts "FLOW stitch: legal"
 
 write_db $back_dir/stitch.odb
+
+# Report the scan enable tree at SS
+# Shift holds scan_en by case analysis, so the port is freed here and given a zero input delay
+# to measure how late the slowest enable pin is reached.
+source $platform_dir/liberty_suppressions.tcl
+foreach vt $vt_flavours {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*]] 0]
+  }
+}
+foreach macro $macro_masters {
+  read_liberty $platform_dir/lib/NLDM/$macro.lib
+}
+read_sdc constraints/shift.sdc
+unset_case_analysis [get_ports $scan_enable_port]
+set_input_delay 0 -clock scan_clk [get_ports $scan_enable_port]
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+set worst_slew 0.0
+set worst_arrival 0.0
+set worst_pin ""
+foreach entry $enable_sinks {
+  set iterm [lindex $entry 0]
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+  set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+  if {$arrival > $worst_arrival} {
+    set worst_arrival $arrival
+    set worst_pin [get_full_name $pin]
+  }
+}
+foreach level {root branch segment leaf} {
+  set count 0
+  set level_slew 0.0
+  foreach inst [$block getInsts] {
+    if {[string match scan_enable_${level}* [$inst getName]]} {
+      incr count
+      set level_slew [expr {max($level_slew, [get_property [get_pins [$inst getName]/Y] slew_max])}]
+    }
+  }
+  puts [format "FLOW stitch: scan enable tree at SS, %-7s %3d x %s, worst output slew %.1f ps" $level $count \
+    [[set ${level}_master] getName] $level_slew]
+}
+puts [format "FLOW stitch: scan enable tree at SS, worst sink slew %.1f ps" $worst_slew]
+puts [format "FLOW stitch: scan enable tree at SS, latest arrival %.1f ps at %s" $worst_arrival $worst_pin]
