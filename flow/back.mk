@@ -46,23 +46,28 @@ $(BACK_BUILD)/cts.odb: $(BACK_BUILD)/cts.hash
 	  grep -E "^(FLOW|\[ERROR)" $(BACK_BUILD)/logs/cts_hold_$$mode.log || true; \
 	done
 $(eval $(call back_stage,route.odb,route,flow/route.tcl))
-# The ECO runs once in each mode, on parasitics that a session of their own extracted. A pass that
-# changed the database has it extracted again for the next.
+# The ECO runs in each mode at each corner, one corner a session as sign-off times them, on
+# parasitics that a session of their own extracted. A pass that changed the database has it
+# extracted again for the next, and func at SS comes again last for the setup that hold buffers took.
+BACK_ECO_PASSES := func:slow func:fast shift:fast capture:fast shift:slow capture:slow func:slow
 $(BACK_BUILD)/eco.odb: $(BACK_BUILD)/eco.hash
-	@echo "eco: flow/extract.tcl and flow/eco.tcl in func, shift and capture, logs in $(BACK_BUILD)/logs/eco*.log"
+	@echo "eco: flow/extract.tcl and flow/eco.tcl in $(BACK_ECO_PASSES), logs in $(BACK_BUILD)/logs/eco*.log"
 	@mkdir -p $(BACK_BUILD)/eco
-	@cd $(FLOW_ROOT) && rm -f $(BACK_BUILD)/eco/*.changed && input=$(BACK_BUILD)/route.odb && extract=1 && \
-	for mode in func shift capture; do \
+	@cd $(FLOW_ROOT) && rm -f $(BACK_BUILD)/eco/* && input=$(BACK_BUILD)/route.odb && extract=1 && step=0 && \
+	for pass in $(BACK_ECO_PASSES); do \
+	  IFS=: read mode corner <<< "$$pass"; \
+	  step=$$((step + 1)); \
 	  spef=$(BACK_BUILD)/eco/$$(basename $$input .odb).spef; \
 	  if [ $$extract = 1 ]; then \
-	    EXTRACT_ODB=$$input EXTRACT_SPEF=$$spef $(BACK_OPENROAD) flow/extract.tcl > $(BACK_BUILD)/logs/eco_extract_$$mode.log 2>&1 \
-	      || { rm -f $(BACK_BUILD)/eco.odb; tail -40 $(BACK_BUILD)/logs/eco_extract_$$mode.log; exit 1; }; \
+	    EXTRACT_ODB=$$input EXTRACT_SPEF=$$spef $(BACK_OPENROAD) flow/extract.tcl > $(BACK_BUILD)/logs/eco_extract_$$step.log 2>&1 \
+	      || { rm -f $(BACK_BUILD)/eco.odb; tail -40 $(BACK_BUILD)/logs/eco_extract_$$step.log; exit 1; }; \
 	  fi; \
-	  output=$(BACK_BUILD)/eco/eco_$$mode.odb; \
-	  ECO_MODE=$$mode ECO_IN=$$input ECO_SPEF=$$spef ECO_OUT=$$output $(BACK_OPENROAD) flow/eco.tcl > $(BACK_BUILD)/logs/eco_$$mode.log 2>&1 \
-	    || { rm -f $(BACK_BUILD)/eco.odb; tail -40 $(BACK_BUILD)/logs/eco_$$mode.log; exit 1; }; \
-	  grep -E "^(FLOW|\[ERROR)" $(BACK_BUILD)/logs/eco_$$mode.log || true; \
-	  if [ -e $$output.changed ]; then extract=1; input=$$output; else extract=0; fi; \
+	  output=$(BACK_BUILD)/eco/eco_$${step}_$${mode}_$$corner.odb; \
+	  log=$(BACK_BUILD)/logs/eco_$${step}_$${mode}_$$corner.log; \
+	  ECO_MODE=$$mode ECO_CORNER=$$corner ECO_IN=$$input ECO_SPEF=$$spef ECO_OUT=$$output \
+	    $(BACK_OPENROAD) flow/eco.tcl > $$log 2>&1 || { rm -f $(BACK_BUILD)/eco.odb; tail -40 $$log; exit 1; }; \
+	  grep -E "^(FLOW|\[ERROR)" $$log || true; \
+	  if [ -e $$output.changed ]; then extract=1; input=$$output; else extract=0; rm -f $$output; fi; \
 	done && cp $$input $(BACK_BUILD)/eco.odb
 $(eval $(call back_stage,6_final.odb,final,flow/final.tcl))
 

@@ -4,19 +4,21 @@ source flow/settings.tcl
 set back_dir [expr {[info exists ::env(BACK_DIR)] ? $::env(BACK_DIR) : "build/flow_back"}]
 set mode $::env(ECO_MODE)
 
-# Read both corners
-define_corners slow fast
+# Read one corner
+# The SDC takes each port budget from the register nearest the mean clock arrival, and with two
+# corners loaded it picks another register than sign-off, which loads one (4.6 ps of FF hold in shift).
+set corner $::env(ECO_CORNER)
+set lib_corner [dict get {slow SS fast FF} $corner]
+define_corners $corner
 source $platform_dir/liberty_suppressions.tcl
-foreach {corner lib_corner} {slow SS fast FF} {
-  foreach vt $vt_flavours {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      # Take the oldest view, as the platform does, where the fast corner has two.
-      read_liberty -corner $corner [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${lib_corner}_nldm_*]] 0]
-    }
+foreach vt $vt_flavours {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    # Take the oldest view, as the platform does, where the fast corner has two.
+    read_liberty -corner $corner [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${lib_corner}_nldm_*]] 0]
   }
-  foreach macro $macro_masters {
-    read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
-  }
+}
+foreach macro $macro_masters {
+  read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
 }
 read_db $::env(ECO_IN)
 set ::clock_tree_built 1
@@ -33,29 +35,25 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Read the extracted wires
-# ASAP7 has one set of extraction rules, so both corners read the same SPEF.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
+# ASAP7 has one set of extraction rules, so every corner reads the same SPEF.
+read_spef -corner $corner $::env(ECO_SPEF)
 
 proc report_slack {when} {
-  foreach corner {slow fast} {
-    puts [format "FLOW eco: %s %s, %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
-      $::mode $when $corner [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-  }
+  puts [format "FLOW eco: %s %s, %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+    $::mode $::corner $when [worst_slack -max] [total_negative_slack -max] \
+    [worst_slack -min] [total_negative_slack -min]]
 }
 report_slack routed
 
 # Pass a clean database on
 # The test modes run at 10 ns, so only their hold is judged here.
-set setup [tcl::mathfunc::min [worst_slack -max -corner slow] [worst_slack -max -corner fast]]
-set hold [tcl::mathfunc::min [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+set setup [worst_slack -max]
+set hold [worst_slack -min]
 if {$mode ne "func"} {
   set setup 0.0
 }
 if {$setup >= 0.0 && $hold >= 0.0} {
-  puts "FLOW eco: $mode, no violations, database passed on unchanged"
+  puts "FLOW eco: $mode $corner, no violations, database passed on unchanged"
   file copy -force $::env(ECO_IN) $::env(ECO_OUT)
   exit
 }
@@ -68,7 +66,7 @@ foreach inst [$block getInsts] {
 # Repair against the extracted wires
 # Unchanged cells are locked, so legalization moves only new and resized cells.
 global_route -start_incremental
-if {$mode eq "func"} {
+if {$mode eq "func" && $setup < 0.0} {
   repair_timing -setup -repair_tns 100 -skip_buffer_removal
 }
 repair_timing -hold -hold_margin 2 -max_buffer_percent 2
@@ -139,17 +137,17 @@ dict for {name net} $dirty {
     odb::dbWire_destroy $wire
   }
 }
-puts "FLOW eco: $mode, [llength $changed] cells new, resized or moved, [llength $touched] with neighbours,\
+puts "FLOW eco: $mode $corner, [llength $changed] cells new, resized or moved, [llength $touched] with neighbours,\
  [dict size $dirty] nets to route again"
 global_route -end_incremental
 
 # Route the changed nets
 file mkdir $back_dir/reports
-detailed_route -output_drc $back_dir/reports/eco_${mode}_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $back_dir/reports/eco_${mode}_${corner}_drc.rpt -droute_end_iter 64 -verbose 1
 check_placement
 
 write_db $::env(ECO_OUT)
 set marker [open $::env(ECO_OUT).changed w]
-puts $marker "[llength $changed] cells changed in $mode"
+puts $marker "[llength $changed] cells changed in $mode at $corner"
 close $marker
-puts "FLOW eco: $mode, repaired database written"
+puts "FLOW eco: $mode $corner, repaired database written"
