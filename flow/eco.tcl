@@ -14,7 +14,7 @@ source $platform_dir/liberty_suppressions.tcl
 foreach vt $vt_flavours {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     # Take the oldest view, as the platform does, where the fast corner has two.
-    read_liberty -corner $corner [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${lib_corner}_nldm_*]] 0]
+    read_liberty -corner $corner [timing_view [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${lib_corner}_nldm_*]] 0]]
   }
 }
 foreach macro $macro_masters {

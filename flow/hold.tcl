@@ -9,7 +9,7 @@ source $platform_dir/liberty_suppressions.tcl
 foreach {corner lib_corner} {slow SS fast FF} {
   foreach vt $vt_flavours {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty -corner $corner [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${lib_corner}_nldm_*]] 0]
+      read_liberty -corner $corner [timing_view [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${lib_corner}_nldm_*]] 0]]
     }
   }
   foreach macro $macro_masters {

@@ -52,3 +52,30 @@ set ir_supply 0.7
 # Placement
 set tap_distance 25
 set place_density 0.62
+
+# Clock gate views
+# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1, which leaves every gated
+# register untimed in shift and capture. Stages that time those modes read a copy of the SEQ view
+# whose CLK to GCLK arcs carry no when condition, as sign-off times them.
+proc timing_view {path} {
+  if {![string match *_SEQ_* [file tail $path]]} {
+    return $path
+  }
+  set copy build/liberty/[file tail $path]
+  if {![file exists $copy]} {
+    file mkdir build/liberty
+    set input [open $path]
+    set text [read $input]
+    close $input
+    set count [regsub -all {\n *when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+    if {$count == 0} {
+      error "timing_view: no clock gate arc with a when condition in $path"
+    }
+    set temporary $copy.[pid]
+    set output [open $temporary w]
+    puts -nonewline $output $text
+    close $output
+    file rename -force $temporary $copy
+  }
+  return $copy
+}
