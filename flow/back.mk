@@ -11,7 +11,7 @@ BACK_STITCH_INPUTS := $(PLACED_ODB) flow/stitch.tcl flow/settings.tcl constraint
 BACK_MODE_SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 BACK_CTS_INPUTS := $(BACK_BUILD)/stitch.odb flow/cts.tcl flow/hold.tcl flow/settings.tcl $(BACK_MODE_SDC)
 BACK_ROUTE_INPUTS := $(BACK_BUILD)/cts.odb flow/route.tcl flow/settings.tcl constraints/func.sdc
-BACK_ECO_INPUTS := $(BACK_BUILD)/route.odb flow/extract.tcl flow/eco.tcl flow/settings.tcl $(BACK_MODE_SDC)
+BACK_ECO_INPUTS := $(BACK_BUILD)/route.odb flow/eco.sh flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/settings.tcl $(BACK_MODE_SDC)
 BACK_FINAL_INPUTS := $(BACK_BUILD)/eco.odb flow/final.tcl flow/settings.tcl constraints/func.sdc
 
 # Hash stamps
@@ -51,24 +51,8 @@ $(eval $(call back_stage,route.odb,route,flow/route.tcl))
 # extracted again for the next, and func at SS comes again last for the setup that hold buffers took.
 BACK_ECO_PASSES := func:slow func:fast shift:fast capture:fast shift:slow capture:slow func:slow
 $(BACK_BUILD)/eco.odb: $(BACK_BUILD)/eco.hash
-	@echo "eco: flow/extract.tcl and flow/eco.tcl in $(BACK_ECO_PASSES), logs in $(BACK_BUILD)/logs/eco*.log"
-	@mkdir -p $(BACK_BUILD)/eco
-	@cd $(FLOW_ROOT) && rm -f $(BACK_BUILD)/eco/* && input=$(BACK_BUILD)/route.odb && extract=1 && step=0 && \
-	for pass in $(BACK_ECO_PASSES); do \
-	  IFS=: read mode corner <<< "$$pass"; \
-	  step=$$((step + 1)); \
-	  spef=$(BACK_BUILD)/eco/$$(basename $$input .odb).spef; \
-	  if [ $$extract = 1 ]; then \
-	    EXTRACT_ODB=$$input EXTRACT_SPEF=$$spef $(BACK_OPENROAD) flow/extract.tcl > $(BACK_BUILD)/logs/eco_extract_$$step.log 2>&1 \
-	      || { rm -f $(BACK_BUILD)/eco.odb; tail -40 $(BACK_BUILD)/logs/eco_extract_$$step.log; exit 1; }; \
-	  fi; \
-	  output=$(BACK_BUILD)/eco/eco_$${step}_$${mode}_$$corner.odb; \
-	  log=$(BACK_BUILD)/logs/eco_$${step}_$${mode}_$$corner.log; \
-	  ECO_MODE=$$mode ECO_CORNER=$$corner ECO_IN=$$input ECO_SPEF=$$spef ECO_OUT=$$output \
-	    $(BACK_OPENROAD) flow/eco.tcl > $$log 2>&1 || { rm -f $(BACK_BUILD)/eco.odb; tail -40 $$log; exit 1; }; \
-	  grep -E "^(FLOW|\[ERROR)" $$log || true; \
-	  if [ -e $$output.changed ]; then extract=1; input=$$output; else extract=0; rm -f $$output; fi; \
-	done && cp $$input $(BACK_BUILD)/eco.odb
+	@echo "eco: flow/eco.sh in $(BACK_ECO_PASSES), logs in $(BACK_BUILD)/logs/eco*.log"
+	@cd $(FLOW_ROOT) && bash flow/eco.sh $(BACK_BUILD) "$(BACK_OPENROAD)" $(BACK_ECO_PASSES) || { rm -f $(BACK_BUILD)/eco.odb; exit 1; }
 $(eval $(call back_stage,6_final.odb,final,flow/final.tcl))
 
 # GDS

@@ -5,8 +5,8 @@ set back_dir [expr {[info exists ::env(BACK_DIR)] ? $::env(BACK_DIR) : "build/fl
 set mode $::env(ECO_MODE)
 
 # Read one corner
-# The SDC takes each port budget from the register nearest the mean clock arrival, and with two
-# corners loaded it picks another register than sign-off, which loads one (4.6 ps of FF hold in shift).
+# The SDC takes each port budget from the register nearest the mean clock arrival over the corners
+# loaded, so the ECO loads one corner a session, as sign-off times them.
 set corner $::env(ECO_CORNER)
 set lib_corner [dict get {slow SS fast FF} $corner]
 define_corners $corner
@@ -141,13 +141,11 @@ puts "FLOW eco: $mode $corner, [llength $changed] cells new, resized or moved, [
  [dict size $dirty] nets to route again"
 global_route -end_incremental
 
-# Route the changed nets
-file mkdir $back_dir/reports
-detailed_route -output_drc $back_dir/reports/eco_${mode}_${corner}_drc.rpt -droute_end_iter 64 -verbose 1
-check_placement
-
-write_db $::env(ECO_OUT)
+# Leave the detailed route to its own session
+# A detailed route that stops on DRT-1231 is started again there from this database, with the
+# wires of the named pins' nets destroyed too.
+write_db $::env(ECO_OUT).unrouted
 set marker [open $::env(ECO_OUT).changed w]
 puts $marker "[llength $changed] cells changed in $mode at $corner"
 close $marker
-puts "FLOW eco: $mode $corner, repaired database written"
+puts "FLOW eco: $mode $corner, repaired database written for routing"
