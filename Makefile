@@ -6,10 +6,11 @@ CONFIG := signoff/kirkbean_scm.toml
 JOBS ?= 8
 
 help:
-	@echo "targets: test bench model synth place signoff views clean"
+	@echo "targets: test bench model synth place signoff views handoff clean"
 
 include flow/flow.mk
 include flow/back.mk
+include flow/handoff.mk
 
 # quick checks run on every landing
 test:

@@ -1,49 +1,266 @@
 Integration notes
 =================
 
-These notes are for you if you place kirkbean_scm in the NIC. The NIC carries one instance per 400G port, and the two-port product carries two. Each instance is a hard block with its own views (GDS, LEF, Liberty, netlist, SPEF and SDC) from ``make views``.
+These notes are for you if you place kirkbean_scm in the NIC. The block is a hard macro of 300.186 by 74.520 um that sits between the host queue block on its north edge and the transport engine on its south edge, with its clock, resets, AXI4-Lite port and scan on the short west edge, where the NIC's clock spine ends. The NIC carries one instance per 400G port, and the two-port product carries two. Every instance uses the same views.
+
+Every figure below comes from the signoff_1 database (the final database of commit 0dc4a1f) unless another run is named. The block is not signed off yet, and the open items are listed in the README.
 
 Views
 -----
 
-``make views`` writes them into ``build/flow_back/views/``: the GDS, an abstract LEF, the netlist, the extracted SPEF, the SDC and a timing model for each of the slow and fast corners. Each timing model is written in a session with only its own corner loaded and without the port driving cells, which the top level supplies. The clock reaches the block's registers about 282 ps after ``clk`` at SS and 190 ps at FF (run ``signoff_1``), so a top-level tree must allow for that insertion.
+``make views`` writes the timing models and the abstract into ``build/flow_back/views/``. ``make handoff`` then collects every view from the final database into ``build/handoff/``, checks each one and completes the abstract. It runs after ``make final views final-ir`` and the sign-off run, and it takes about 5 minutes on 4 threads. ``manifest.txt`` in the same folder lists every file with its SHA-256.
 
-Neighbours and edges
---------------------
+.. list-table::
+   :header-rows: 1
 
-The block is a strip four times longer than it is tall. It abuts the host queue block on its north edge and the transport engine on its south edge, and its short west edge meets the end of the NIC's clock spine.
+   * - File
+     - Content
+   * - ``kirkbean_scm.gds``, ``kirkbean_scm.def``
+     - layout, with fill
+   * - ``kirkbean_scm.v``
+     - the scan-inserted netlist that sign-off judged, with tap and filler cells
+   * - ``kirkbean_scm.lef``
+     - abstract with pins, obstructions on M1 to M7 and the supply stripes on M8 and M9
+   * - ``kirkbean_scm_slow.lib``, ``kirkbean_scm_fast.lib``
+     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - ``kirkbean_scm.spef``
+     - extracted parasitics, for both corners
+   * - ``kirkbean_scm_func.sdc``, ``kirkbean_scm_shift.sdc``, ``kirkbean_scm_capture.sdc``
+     - constraints of each mode, self-contained
+   * - ``scan_chains.rpt``, ``scan_chain_cells.tsv``
+     - the eight scan chains, cell by cell
+   * - ``reports/``
+     - timing at SS and FF in every mode, clock report, pin table, model and abstract checks
+   * - ``ir/``
+     - static IR drop map of each rail, with the comparison to sign-off
+
+Each timing model is written in a session with only its own corner loaded and without the port driving cells, which the top level supplies. ASAP7 has one set of extraction rules, so the one SPEF serves SS and FF.
+
+The project's constraints take their port budgets from a procedure of the sign-off installation, which you will not have. The hand-off SDC of each mode is written by OpenROAD after the netlist, the SPEF and the constraints are read, so the procedure's results are resolved. Each port delay there refers to the clock pin of one register near the mean arrival of its clock at SS and FF together. Every SDC is read back with the netlist and the cell Liberty alone, and ``make handoff`` fails on any warning in that session except the black boxes for the kit's tap and filler cells, which have no timing model.
+
+``write_abstract_lef`` gives the supply pins their M9 stripes only and obstructs M8 and M9 over the whole block. The hand-off abstract adds the 7 M8 stripes of each rail to its pin and drops the obstruction on M8 and M9, because those layers hold nothing but the supply stripes.
+
+The timing models are written against ``clk`` alone, from their own constraints (``constraints/model.sdc``): ``core_clk`` with its uncertainties, the functional case analysis and the derates, without ``reg_clk`` and without port budgets. ``write_timing_model`` writes arcs only towards clocks defined on ports, and ``reg_clk`` is generated inside the block, so the AXI4-Lite ports are characterized against ``clk`` through the register clock gate. Their arcs are single-cycle arcs on ``clk``. At the top level you must give the AXI4-Lite paths a multicycle of 2, aligned by ``reg_phase`` as described under Clock, or time them from the netlist, the SPEF and ``kirkbean_scm_func.sdc``.
+
+Placement and abutment
+----------------------
+
+The host queue block abuts the north edge and the transport engine the south edge. Data runs straight across the strip, so payload bits 64k to 64k+63 enter above staging slice k and the same flit data bits leave below it. Signal pins are 0.024 um wide and 0.084 um deep, on the die edge, and at least 0.096 um apart. Within a group the pins are not in bit order, so take each pin's position from the LEF or from ``reports/pins.tsv``.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Pins
+     - Groups, west to east (north and south) or south to north (west)
    * - north
-     - ``desc_*``, ``pld_*``; payload bits 64k to 64k+63 above staging slice k
+     - M5
+     - 644
+     - ``pld_data`` slices 0 to 3, ``desc_*``, ``pld_valid``, ``pld_ready``, ``pld_data`` slices 4 to 7
    * - south
-     - ``flit_*``, ``credit_return``, ``stall``; flit data bits 64k to 64k+63 below staging slice k
+     - M5
+     - 617
+     - ``flit_data`` slices 0 to 3, ``flit_hdr``, ``stall``, ``credit_return``, ``flit_valid``, ``flit_data`` slices 4 to 7
    * - west
-     - ``clk``, ``rst_core_n``, ``rst_reg_n``, ``reg_phase``, ``axi_*``, ``scan_*``, ``test_mode``
+     - M4
+     - 134
+     - ``axi_*`` from y = 35.436 um to 73.740 um, with ``clk``, the resets, ``reg_phase``, ``scan_en``, ``test_mode``, ``scan_out`` and ``scan_in`` among them
 
+.. list-table::
+   :header-rows: 1
 
-Pins are on M4 (north and south) and M5 (west). Signals use M1 to M7 inside the block. M8 and M9 are left to the chip grid, apart from the block's own M8 and M9 straps that meet it.
+   * - Slice or group
+     - Span along the north and south edges (x, um)
+   * - slices 0, 1, 2, 3
+     - 30.540 to 36.588, 48.780 to 54.828, 67.020 to 73.068, 85.260 to 91.308
+   * - ``desc_data`` (north)
+     - 145.356 to 221.292, with ``pld_valid`` at 147.468, ``pld_ready`` at 147.756, ``desc_valid`` at 152.844 and ``desc_ready`` at 154.284
+   * - ``flit_hdr``, ``stall``, ``credit_return`` (south)
+     - 149.004 to 158.988, with ``flit_valid`` at 156.972
+   * - slices 4, 5, 6, 7
+     - 221.388 to 227.436, 239.628 to 245.676, 257.868 to 263.916, 276.108 to 282.156
+
+The obstructions cover M1 to M7 from the west edge to x = 298.026 um over the full height. The 2.16 um margin east of that holds no shape on any layer.
+
+Clock
+-----
+
+The NIC's clock spine must end at ``clk`` on the west edge, on M4 at y = 38.220 um. Inside the block the clock runs unbranched from that pin to the middle of the strip and then along two arms east and west (the specification, section Clock tree). ``reg_clk`` is ``clk`` passed by a clock gate on every second rising edge, so it rises with every second rising edge of ``clk`` and stays high for 625 ps, with a period of 2.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Mean arrival at the flops
+     - Latest arrival (insertion)
+     - Skew across flops
+   * - ``core_clk``, SS
+     - 249.1 ps
+     - 281.6 ps
+     - 52.2 ps
+   * - ``core_clk``, FF
+     - 168.3 ps
+     - 189.8 ps
+     - 35.8 ps
+   * - ``reg_clk``, SS
+     - 241.9 ps
+     - 243.0 ps
+     - 2.3 ps
+   * - ``reg_clk``, FF
+     - 162.5 ps
+     - 163.5 ps
+     - 2.3 ps
+
+Arrivals are late arrivals from the ``clk`` pin with the 5% derate, from ``reports/clock_report.rpt``. The timing models give ``clk`` a clock tree latency of 172.6 to 268.2 ps at SS and 117.4 to 180.7 ps at FF. The port budgets count from the mean arrival, so the top-level tree must bring the clocks of the host queue block and the transport engine to their port registers about that much later than to the ``clk`` pin.
+
+``reg_phase`` is a core-domain register that is high in each core cycle that begins with a rising edge of ``reg_clk``. The AXI4-Lite master samples it with ``clk`` beside the west edge, and the block leaves 625 ps of the core cycle for that wire and flop. An edge of ``clk`` that samples ``reg_phase`` high is followed, at the next rising edge of ``clk``, by a rising edge of ``reg_clk``. The master's 400 MHz clock must rise at that edge, so that it launches and samples the AXI4-Lite port on the edges of ``reg_clk``. ``reg_phase`` is 0 while the divider is held and follows the phase from the first ``reg_clk`` edge after it starts.
 
 Timing budgets
 --------------
 
-Inputs and outputs are budgeted against the mean clock arrival at the block's registers: north 500 ps, south 560 ps, AXI4-Lite 1.25 ns against ``reg_clk``. The host queue block and the transport engine must meet the rest of each 1.25 ns cycle. ``reg_phase`` lets the AXI4-Lite master align its 400 MHz clock with ``reg_clk``, whose rising edges fall on every second rising edge of ``clk``.
+Inputs and outputs are budgeted against the mean clock arrival at the block's registers. The neighbours must meet the rest of each cycle. In shift and capture the tester drives and strobes every port with 3 ns of the 10 ns period outside. The worst slacks of the functional mode are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside
+     - Worst setup slack, SS
+     - Worst hold slack, FF
+   * - north inputs (``desc_*``, ``pld_*``)
+     - 500 ps
+     - +10.2 ps
+     - +6.9 ps
+   * - north outputs (``desc_ready``, ``pld_ready``)
+     - 500 ps
+     - +221.4 ps
+     - +55.2 ps
+   * - south inputs (``credit_return``, ``stall``)
+     - 560 ps
+     - +453.1 ps
+     - +10.0 ps
+   * - south outputs (``flit_*``)
+     - 560 ps
+     - +191.1 ps
+     - +34.5 ps
+   * - AXI4-Lite inputs, against ``reg_clk``
+     - 1.25 ns
+     - +568.4 ps
+     - +7.3 ps
+   * - AXI4-Lite outputs, against ``reg_clk``
+     - 1.25 ns
+     - +875.6 ps
+     - +50.8 ps
+   * - ``reg_phase``
+     - 625 ps
+     - +426.4 ps
+     - +61.7 ps
+
+The worst setup slack of the block is +10.2 ps in func at SS, and the worst hold slack in func is +2.1 ps at FF. In shift and capture at FF, two register-domain endpoints behind AXI4-Lite inputs miss hold by up to 4.3 ps, the worst from ``axi_awvalid``. ``reports/timing_summary.rpt`` has every mode and corner.
 
 Resets
 ------
 
-A core reset is a reset of the whole message path. You must reset the host queue block's descriptor and payload interface state and the transport engine's credit state with the same ``rst_core_n``. After the block's core reset, the host starts every pair at sequence number 0, and the transport engine counts ``INIT_CREDITS`` credits for every context. A register reset alone can be applied at any time and leaves traffic running. At power-up, hold both resets low together for at least 8 cycles of a running clock. The interface document (Interface of kirkbean_scm, section Resets) gives each reset's effect and timing.
+Both resets are asynchronous at the pins and synchronized inside, and ``clk`` must run during every reset. A core reset is a reset of the whole message path, so you must reset the host queue block's descriptor and payload interface state and the transport engine's credit state with the same ``rst_core_n``. After a core reset the host starts every pair at sequence number 0, and the transport engine counts ``INIT_CREDITS`` credits for every context. The interface document (Interface of kirkbean_scm, section Resets) gives each reset's effect and timing in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - At the ports
+   * - ``rst_core_n`` alone
+     - 8 cycles of ``clk``
+     - From the second ``clk`` edge after it falls, ``desc_ready``, ``pld_ready`` and ``flit_valid`` are low. After it rises, ``desc_ready`` stays low for at least 258 cycles and rises within 262. The AXI4-Lite port keeps running.
+   * - ``rst_reg_n`` alone
+     - 8 cycles of ``clk``
+     - From the second ``reg_clk`` edge after it falls, the AXI4-Lite port accepts nothing and ``axi_bvalid`` and ``axi_rvalid`` are low. It accepts transfers again within 4 ``reg_clk`` cycles after the release. Traffic keeps running.
+   * - both together
+     - 8 cycles of ``clk``
+     - Both of the above. The divider is held, so ``reg_clk`` stops low and ``reg_phase`` is 0. It starts at the first release, and the register domain stays in reset for 4 ``reg_clk`` cycles after that, whatever the order of the releases.
+
+At power-up, hold both resets low together for at least 8 cycles of a running ``clk``. A register reset alone can be applied at any time.
 
 Power
 -----
 
-The SRAMs alone dissipate about 2 W/mm2 over the block. The drop target of 3% per rail holds only if each rail's bumps stand at most 35 um apart over the block, in at least two rows across its height. The block's own drop is analysed with feeds on M9 under those bumps. In a hierarchy the drop limit is shared between the levels, since their drops add, so leave the block's share out of the chip's budget.
+Cells use M1 and M2 rails, and the block's straps run on M5, M6 and M7. Its M8 and M9 stripes are the part of the chip grid over the block. The chip grid must continue them with the same positions and widths and must feed each rail at bumps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - VDD centres
+     - VSS centres
+   * - M8
+     - horizontal
+     - 1.6 um
+     - y = 5.56 + 10.8k um, 7 stripes from x = 3.624 to 297.960 um
+     - y = 3.16 + 10.8k um, 7 stripes from x = 2.360 to 295.560 um
+   * - M9
+     - vertical
+     - 1.6 um
+     - x = 5.56 + 10.8k um, 28 stripes from y = 2.151 to 72.369 um
+     - x = 3.16 + 10.8k um, 28 stripes from y = 2.151 to 72.369 um
+
+The drop target of 3% per rail holds only if each rail's bumps stand at most 35 um apart over the block, in at least two rows across its height. The project's own analysis (``scripts/ir_floorplan.tcl``, at TT and 0.70 V) places VDD bumps at x = 8.75 + 35k um and VSS bumps at x = 26.25 + 35k um, in rows at y = 19.76 and 54.76 um, each feeding the M9 stripes under a 16 um pad. With them the block's own drop is 14.45 mV (2.06%) on VDD and 13.74 mV (1.96%) on VSS. Sign-off feeds each rail ideally over all its M9 pin shapes and measures 12.7 mV (1.81%) and 12.6 mV (1.80%), so 1.1 to 1.8 mV of the block's drop is in the M9 stripes between the bumps. The worst point of both rails is the supply pin of the staging macro ``u_staging.u_data2.u_macro``. In a hierarchy the drop limit is shared between the levels, since their drops add, so the chip's drop from its supply to the bumps over the block must stay within 0.94% (6.6 mV) on VDD and 1.04% (7.3 mV) on VSS. ``ir/ir_VDD.png`` and ``ir/ir_VSS.png`` are the maps.
 
 Test
 ----
 
-Full scan in 8 chains from ``scan_in[i]`` to ``scan_out[i]``, shifting at 100 MHz with ``test_mode`` and ``scan_en`` high. Capture runs with ``test_mode`` high and ``scan_en`` low, also at 100 MHz. Clock gates pass the clock while ``scan_en`` is high.
+Every flop is a scan flop in one of 8 chains from ``scan_in[i]`` to ``scan_out[i]``. Shift and capture both run at 100 MHz on ``clk``, and clock gates pass the clock while ``scan_en`` is high. In the test modes the register domain runs on ``clk`` itself, through the test enable of its clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clock on ``clk``
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk``, 10 ns
+   * - capture
+     - 1
+     - 0
+     - ``capture_clk``, 10 ns
+   * - functional
+     - 0
+     - 0
+     - ``core_clk``, 1.25 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Scan flops
+     - ``scan_out`` against ``scan_in``
+   * - 0, 1, 2, 3, 4, 6
+     - 1,068 each
+     - true
+   * - 5
+     - 1,067, of which positions 0 to 66 are the register domain, followed by the lockup latch ``scan_lockup_5``
+     - inverted
+   * - 7
+     - 1,067
+     - inverted
+
+The lockup latch is transparent while ``reg_clk`` is low and adds no shift cycle. Every flop output on a chain inverts, because the ASAP7 scan flop has a QN output only, so each cell holds the bit that entered ``scan_in`` or its inverse. ``scan_chain_cells.tsv`` gives the order and the polarity of every cell. In functional operation ``scan_out`` carries no meaning. In the signoff_1 database ``scan_en`` reaches every scan enable and clock gate test enable (8,574 pins) as one net, whose slew is beyond the Liberty limit, which is an open item.
+
+Two instances
+-------------
+
+The two-port product places two instances, each between its own host queue block and transport engine, from the one LEF. Only R0 and MY keep the host queue block on the north edge and the transport engine on the south edge. MX and R180 swap the two, and a rotation does not fit the strip. R0 for both instances is the plain choice, with a spine end at each west edge.
+
+MY moves the clock, resets, AXI4-Lite and scan pins to the east edge, so two instances can face one spine between them. It also reverses the pin order along the long edges and puts each VSS stripe on M9 to the east of its VDD stripe, so the neighbours of an MY instance must mirror their pins and the chip's M9 over it must follow the mirrored pattern. In either orientation the pins must land on the chip's M4 and M5 tracks and the M9 stripes on the chip's grid, which limits where each instance can be placed.
+
+Each instance needs its own spine end with the insertion given under Clock, aligned with its own neighbours. The two instances share no signal, so their skew against each other matters only where they share a tester or an AXI4-Lite master. Each instance needs its own two rows of bumps at most 35 um apart per rail and the chip's M8 and M9 over it, as under Power.
+
+What rests on estimates
+-----------------------
+
+The SRAMs are the kit's abstract fakeram7_256x32 and fakeregfile_128x64 macros. They have no layout, so the GDS holds them as empty cells, which the chip must replace with real memories. Their Liberty has only a typical view, which the constraints derate by 10% in every mode and corner (0.90 early, 1.10 late on their cell delays). Every path that starts or ends at an SRAM pin, the SRAM clock-pin balance and so the timing models rest on that typical view and are estimates. The SRAM power in the IR analysis is the specification's figure of 3 mW for each 128x64 macro and 2 mW for each 256x32 macro, so the drop figures and maps are estimates too.

@@ -71,7 +71,7 @@ flow-final: place final
 # Hand-off views
 # Each corner's timing model is written in a session of its own.
 BACK_VIEWS := $(BACK_BUILD)/views
-$(BACK_VIEWS)/kirkbean_scm_%.lib: $(FINAL_ODB) flow/views.tcl
+$(BACK_VIEWS)/kirkbean_scm_%.lib: $(FINAL_ODB) flow/views.tcl constraints/model.sdc
 	@mkdir -p $(BACK_VIEWS)
 	@echo "views: $* corner, log in $(BACK_BUILD)/logs/views_$*.log"
 	@cd $(FLOW_ROOT) && VIEW_CORNER=$* $(BACK_OPENROAD) flow/views.tcl > $(BACK_BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(BACK_BUILD)/logs/views_$*.log; exit 1; }

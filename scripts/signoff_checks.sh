@@ -42,6 +42,7 @@ run_step signoff signoff_step
 run_step own_checks bash scripts/own_checks.sh
 run_step scan_shift bash scripts/scan_shift.sh --chains build/flow_back/chains.txt build/flow_back/6_final.v
 run_step four_state bash scripts/four_state.sh build/flow_back/6_final.v
+run_step handoff make handoff HANDOFF_RUN="make signoff at commit $(git rev-parse --short HEAD)"
 
 echo "signoff_checks: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
