@@ -38,6 +38,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set master [[$inst getMaster] getName]
+  # Leave out the register clock gate, whose test enable is test_mode
+  set enable [$inst findITerm SE]
+  if {$enable eq "NULL" || [$enable getNet] eq "NULL" || [[$enable getNet] getName] eq "test_mode"} {
+    continue
+  }
   if {[string match SDFH* $master] || [string match ICG* $master]} {
     lappend sinks [get_pins $name/SE]
   }
