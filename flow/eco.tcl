@@ -52,7 +52,9 @@ set hold [worst_slack -min]
 if {$mode ne "func"} {
   set setup 0.0
 }
-if {$setup >= 0.0 && $hold >= 0.0} {
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "FLOW eco: $mode $corner, $electrical slew and capacitance violations"
+if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0} {
   puts "FLOW eco: $mode $corner, no violations, database passed on unchanged"
   file copy -force $::env(ECO_IN) $::env(ECO_OUT)
   exit
@@ -66,6 +68,9 @@ foreach inst [$block getInsts] {
 # Repair against the extracted wires
 # Unchanged cells are locked, so legalization moves only new and resized cells.
 global_route -start_incremental
+if {$electrical > 0} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 if {$mode eq "func" && $setup < 0.0} {
   repair_timing -setup -repair_tns 100 -skip_buffer_removal
 }

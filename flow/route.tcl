@@ -51,6 +51,9 @@ foreach corner {slow fast} {
 }
 
 # Repair against the global routes
+# Slew and capacitance are repaired with a margin, because the detailed wires come out longer:
+# an INVx1 on four loads met the 320 ps limit at placement and reached 321 ps once extracted.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 global_route -start_incremental
