@@ -37,7 +37,7 @@ signoff_step() {
   tail -n 1 "$OUT/signoff.log" | grep -q "^SIGNOFF PASS"
 }
 
-run_step build make final views final-ir
+run_step build make synth final views final-ir
 run_step signoff signoff_step
 run_step own_checks bash scripts/own_checks.sh
 run_step scan_shift bash scripts/scan_shift.sh --chains build/flow_back/chains.txt build/flow_back/6_final.v
