@@ -90,8 +90,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - S3
      - Scan capture (``test_mode`` 1, ``scan_en`` 0) is not timed, although its register clock path differs from the functional one.
      - serious
-     - A capture mode is constrained and signed off. The register domain is clocked through the same ICG in both modes, which narrows the difference to its test enable.
-     - sign-off timing in mode ``capture``
+     - A capture mode is constrained and signed off. The register domain is clocked through the same ICG in both modes, which narrows the difference to its test enable. The flow repairs hold in capture and shift after the clock tree and in the ECO, timing the gated registers through a clock gate view without the ``when`` condition that hides them in OpenSTA.
+     - sign-off timing in mode ``capture``; closed in run ``signoff_3`` (capture hold +0.6 ps at FF, ``runs/hold_modes.rst``)
    * - P1
      - After both resets are low together the divider is held and ``reg_clk`` stops, so the register-domain synchronizer never sees the reset when both are released together, and the register file keeps its power-up state.
      - serious

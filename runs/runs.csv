@@ -20,3 +20,14 @@ eco_1,2026-12-25,passed,eco,9.2,0.0,-0.2,,0,,,extracted route missed FF hold by 
 final_1,2026-12-25,passed,final,10.2,0.0,2.1,,0,7524.1,54181,fill GDS DEF views and IR; flow's own timing with both corners loaded
 signoff_1,2026-12-25,open,signoff,10.2,0.0,-4.3,0,0,7360.3,54181,whole sign-off in func shift capture at SS TT FF; open: hold in shift and capture at FF (2 endpoints -4.3 ps) and scan_en slew; own checks 238 passed
 eco_2,2026-12-25,failed,eco,9.2,0.0,-0.2,,463,,,ECO in func then shift: repair_design put 416 buffers on scan_en and 14 hold buffers; detailed route stopped in its third pass on DRT-1231 at u_lists.next_msg[408]/SI; flow reverted to the single functional ECO
+stitch_3,2026-12-25,passed,stitch,,,,,,,,scan enable tree of 425 buffers in 4 levels (root; one branch per chain region; 4 segments; a leaf per 24 pins); worst SE slew 117.2 ps and latest arrival 494.4 ps at SS on placement parasitics
+cts_8,2026-12-25,passed,cts,16.6,0.0,5.0,,,7578.0,,tree repaired in func then hold in shift (44 endpoints) capture (4) and func again with gated registers timed; 2670 hold buffers (2.57%)
+eco_3,2026-12-25,failed,eco,,,-6.9,,391,,,shift at FF on the signoff_1 routed database with clock gates timed: 27 hold buffers and nets of 518 cells freed; detailed route stopped in its third pass on DRT-1231 at u_ingest.gen_slice[1].slice_data[6]/SI
+route_5,2026-12-25,passed,route,11.1,0.0,5.0,0,0,,,clean run at 6174e9c; figures after repair on global routes; detailed route clean (26.5 min)
+eco_4,2026-12-25,passed,eco,7.6,0.0,0.5,,0,,,func shift and capture at SS and FF one corner a session on extracted wires; no violation so the routed database passed unchanged
+final_2,2026-12-25,passed,final,7.3,0.0,0.5,,0,,,fill GDS DEF views and IR
+signoff_2,2026-12-25,failed,signoff,6.8,0.0,0.5,0,0,7420.1,54700,run of make signoff from an empty build/ (see runs/signoff_2.rst); hold met in every mode; failed on build/flow/synth.v not built; 3 pins at 321.2 ps slew at SS; two stale pending rows
+route_6,2026-12-25,passed,route,11.1,0.0,5.0,0,0,,,signoff_3; slew and capacitance repaired with a 20% margin on global routes (13 slew and 1 capacitance misses; 25 buffers; 3 resized); detailed route clean
+eco_5,2026-12-25,passed,eco,6.8,0.0,0.6,,0,,,signoff_3; 7 passes in func shift and capture at SS and FF; no slew capacitance setup or hold miss so the routed database passed unchanged
+eco_6,2026-12-25,passed,eco,7.6,0.0,0.5,,0,,,test of the ECO routing path on the signoff_2 routed database: 3 slew misses repaired; 7 cells changed and 440 nets routed clean in the first attempt
+signoff_3,2026-12-25,passed,signoff,4.7,0.0,0.6,0,0,7423.5,54725,SIGNOFF PASS from one make signoff on an empty build/ at b5e5aa0; own checks 238 passed; scan shift; four state and handoff passed

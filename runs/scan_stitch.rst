@@ -40,3 +40,8 @@ Result
      - a core flop
 
 Legalizing the 9 new cells (8 port buffers and the latch) moved cells by 0.6 um at most. The scan wiring raised the placed wire length estimate (HPWL) from 309,613 um to 332,302 um. No shift simulation was run on these chains here.
+
+Scan enable tree
+----------------
+
+From commit d3629d6 the stage also buffers ``scan_en`` as a tree of 425 buffers in 4 levels (one root, 8 branches, 32 segments, 384 leaves of 24 enable pins) and reports it at SS. In ``signoff_3`` the stage reported a worst enable slew of 117.2 ps and a latest arrival of 494.4 ps on placement parasitics, and the final database 130.5 ps and 343.3 ps with its SPEF. The chains were then 1,067 or 1,068 cells long, with the register segment and ``scan_lockup_5`` on chain 5. ``runs/scan_enable.rst`` has the details.

@@ -4,16 +4,16 @@ kirkbean_scm,bench_first_flit_latency_cycles,8
 kirkbean_scm,bench_throughput_gbps,409.3
 kirkbean_scm,bench_workload_end_ns,42848.8
 kirkbean_scm,bench_workload_start_ns,2848.8
-kirkbean_scm,cell_area_um2,7360.26
+kirkbean_scm,cell_area_um2,7423.51
 kirkbean_scm,core_area_um2,20769.8
 kirkbean_scm,die_area_um2,22369.9
 kirkbean_scm,excepted_endpoints,18
 kirkbean_scm,exceptions,12
-kirkbean_scm,hold_slack_ns,-0.004333
+kirkbean_scm,hold_slack_ns,0.00056
 kirkbean_scm,max_delays_ns,1.25
 kirkbean_scm,period_ns,1.25
-kirkbean_scm,power_mw,126.215
-kirkbean_scm,setup_slack_ns,0.010245
+kirkbean_scm,power_mw,126.277
+kirkbean_scm,setup_slack_ns,0.004671
 kirkbean_scm,synth_cells,48571
 kirkbean_scm,timed_endpoints,56247
-kirkbean_scm,wire_length_um,355279
+kirkbean_scm,wire_length_um,361661

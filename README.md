@@ -4,29 +4,32 @@ kirkbean-scm is a 400 Gb/s shared-context message multiplexer for an HPC NIC. It
 
 ![routed layout](runs/final.png)
 
-The block is **not signed off**. It is routed to GDS, and the whole sign-off run in the modes func, shift and capture at SS, TT and FF ends open on two items (see Status). The RTL is frozen at commit 170d09d.
+The block is **signed off**. One `make signoff` from an empty `build/` at commit b5e5aa0 (run `signoff_3`, `runs/signoff_3.rst`) built it from RTL to GDS and gave `SIGNOFF PASS` in the modes func, shift and capture at SS, TT and FF, and the project's own scripts passed in the same run. The RTL is frozen at commit 170d09d.
 
 ## Targets and results
 
-Figures name the run that gave them. Runs are in `runs/` (table `runs/runs.csv`), and the figures come from the final database of commit 0dc4a1f, on which `signoff_1` ran (`runs/signoff_1.rst`).
+Figures name the run that gave them. Runs are in `runs/` (table `runs/runs.csv`), and the figures below come from `signoff_3`, on the final database that `make signoff` built at commit b5e5aa0. Later commits change records and documents only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | at least 400 Gb/s | 409.3 Gb/s | `signoff_1`, bench `test=workload` |
-| First flit after its descriptor, uncontended | at most 9 cycles | 8 cycles | `signoff_1`, bench `test=latency` |
-| Setup at SS, func, extracted | slack at least 0 | +10.2 ps | `signoff_1` |
-| Hold at SS and FF, every mode | slack at least 0 | +2.1 ps in func at FF; **-4.3 ps** in shift and capture at FF (2 endpoints) | `signoff_1` |
-| Clock insertion at SS, `core_clk` / `reg_clk` | at most 350 / 420 ps | 281.6 / 243.0 ps | `signoff_1`, own clock report |
-| Core skew across flops | at most 80 ps | 52.2 ps at SS, 35.8 ps at FF | `signoff_1`, own clock report |
-| SRAM clock pins against their launching and capturing flops | within the 80 ps skew window | all 26 pins within it | `signoff_1`, own clock report |
-| SLVT share of cells | at most 35% | 17.9% | `signoff_1`, own cell report |
-| Hold buffers | under 10% of cell area | 2.57% | `signoff_1`, own cell report |
-| Static IR drop per rail (estimate: SRAM power figures) | at most 3% | 1.81% (sign-off); 2.06% VDD, 1.96% VSS with bump feeds | `signoff_1`, `runs/ir_final.png` |
-| Starting utilization, outline at RTL freeze | 54% | 54.0%; die 300.186 x 74.520 um (22,369.9 um2), core 295.866 x 70.200 um (20,769.8 um2) | `runs/rtl_freeze.rst` |
-| Cells, `NUM_CTX` = 20 | about 50,000 | 44,554 logic cells; 54,181 placed with taps, clock and hold buffers | `signoff_1` |
-| Slew on every pin | Liberty's limits | **`scan_en` net 392 ns at 8,574 pins** | `signoff_1` |
-| RTL line and branch coverage | at least 90% | 99.6% / 99.3% | `signoff_1` |
-| Mutants caught, all / control | at least 85% / 70% | 100% / 95% | `signoff_1` |
+| Throughput, workload run | at least 400 Gb/s | 409.3 Gb/s | `signoff_3`, bench `test=workload` |
+| First flit after its descriptor, uncontended | at most 9 cycles | 8 cycles | `signoff_3`, bench `test=latency` |
+| Setup at SS, func, extracted | slack at least 0 | +4.7 ps | `signoff_3` |
+| Setup at SS, shift and capture | slack at least 0 | +942.8 ps | `signoff_3` |
+| Hold at SS and FF, every mode | slack at least 0 | +0.6 ps at FF in func, shift and capture; +20.5 ps at SS | `signoff_3` |
+| Clock insertion at SS, `core_clk` / `reg_clk` | at most 350 / 420 ps | 283.4 / 240.1 ps | `signoff_3`, own clock report |
+| Core skew across flops | at most 80 ps | 50.9 ps at SS, 34.5 ps at FF | `signoff_3`, own clock report |
+| SRAM clock pins against their launching and capturing flops | within the 80 ps skew window | all 26 pins within it | `signoff_3`, own clock report |
+| SLVT share of cells | at most 35% | 17.7% | `signoff_3`, own cell report |
+| Hold buffers | under 10% of cell area | 2.64% (2,747 buffers) | `signoff_3`, own cell report |
+| Static IR drop per rail (estimate: SRAM power figures) | at most 3% | 1.81% (sign-off) | `signoff_3` |
+| Die area, outline at RTL freeze | at most 22,370 um2 | 22,369.9 um2; die 300.186 x 74.520 um, core 295.866 x 70.200 um | `signoff_3`, `runs/rtl_freeze.rst` |
+| Cells, `NUM_CTX` = 20 | about 50,000 | 44,554 logic cells; 54,725 placed with taps, clock, scan enable and hold buffers | `signoff_3` |
+| Slew on every pin | Liberty's limits | met in every mode and corner; `scan_en` tree 130.5 ps worst at SS | `signoff_3`, `runs/scan_enable.rst` |
+| Routing, DRC, LVS | 0 violations, no error beyond a stock block's, clean | 0, pass, pass | `signoff_3` |
+| RTL line and branch coverage | at least 90% | 99.6% / 99.3% | `signoff_3` |
+| Mutants caught, all / control | at least 85% / 70% | 100% / 95% | `signoff_3` |
+| Scan shift through every chain, four-state simulation | pass | pass, pass | `signoff_3`, own scripts |
 
 ## Status
 
@@ -34,16 +37,17 @@ Closed:
 - Specification (`doc/plan.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`), integration notes (`doc/integration.rst`), Murphi models (`make model`, outside CI) and the Python reference model.
 - RTL of every unit at full size, frozen at 170d09d. After the freeze an RTL change needs a reason from a report, a review or a failing test.
 - Testbench with eleven runs, passing on RTL and on the synthesized and final netlists, with coverage and mutants in CI. No coverage exclusion is used. One control mutant survives (the descriptor register's load enable), argued equivalent in the commit that added the last checks.
-- The flow from synthesis to GDS: scan stitching in 8 chains, an SLVT clock tree built as the plan draws it, repair at SS and FF, routing on M1 to M7 with no violation, a scripted ECO on the routed database, fill, GDS, DEF and the hand-off views.
-- In `signoff_1`: design, bench, coverage, mutants, gate-level simulation, equivalence, the RTL match, structure, crossings, placement, macros, grid, routing, antenna, power, IR, DRC, LVS, corners, parasitics, clocks, SDC, constraints, exceptions and goals pass, and setup passes in every mode and corner. The project's own checks (clock report, SLVT share, hold buffers, floorplan, chains and outline, scan shift, four-state simulation) pass.
+- The flow from synthesis to GDS: scan stitching in 8 chains with a buffered scan enable tree, an SLVT clock tree built as the plan draws it, hold repaired in func, shift and capture after the tree, routing on M1 to M7 with no violation, a scripted ECO on the routed database in every mode at SS and FF, fill, GDS, DEF and the hand-off views (`make handoff`).
+- Sign-off: `SIGNOFF PASS` in `signoff_3`, with `signoff/pending` empty. `lock` was not applicable in the clone that ran it, and `signoff lock` passes in the project's checkout. The kit has no antenna rules.
+- The project's own checks (clock report, SLVT share, hold buffers, floorplan, chains and outline, scan shift through every chain, four-state simulation) passed in the same run.
 
-Open (`signoff/pending`):
-- Hold in shift and capture at FF misses by 4.3 ps on two AXI4-Lite input paths into the register domain, because the flow repairs hold in the functional mode only.
-- `scan_en` drives every scan enable as one unbuffered net, so every mode fails the slew limit on it.
-- An ECO that buffers `scan_en` and then repairs hold in shift mode was tried once (`runs/eco_2.rst`). It placed 416 buffers on `scan_en` but its detailed route stopped on a pin without an access point (DRT-1231), so the committed flow still runs the functional ECO only.
-- The outline has not joined the locked limits.
+Open:
+- Hold at FF is met by 0.6 ps, which leaves little for a top level that times the block flat.
+- The SRAM timing views are typical only (10% derate in the constraints), and the SRAM power figures are estimates, so the IR drop and power rest on them.
 
 ## Using it
+
+You need the tools of the machine image: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and `signoff`, the sign-off command that this project is judged by. Only a `SIGNOFF PASS` from `signoff run signoff/kirkbean_scm.toml` counts as signed off. `rumur` (Debian) is needed for `make model` only, and Python's `matplotlib` (`python3 -m pip install matplotlib`) for the IR maps of `make handoff`.
 
 You need the tools of the machine image: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and `signoff`, the sign-off command that this project is judged by. Only a `SIGNOFF PASS` from `signoff run signoff/kirkbean_scm.toml` counts as signed off. `rumur` (Debian) is needed for `make model` only.
 
@@ -53,7 +57,8 @@ You need the tools of the machine image: OpenROAD-flow-scripts in `$FLOW_HOME`, 
 | `make bench` | the testbench on RTL with Verilator, outside sign-off |
 | `make model` | the Murphi models (about 4 minutes) |
 | `make place` | synthesis through detailed placement, in `build/flow/` |
-| `make signoff` | builds to GDS and the hand-off views, runs the whole sign-off and the project's own checks, and fails unless the verdict is `SIGNOFF PASS` |
+| `make signoff` | builds from RTL to GDS, runs the whole sign-off, the project's own checks and `make handoff`, and fails unless the verdict is `SIGNOFF PASS` |
+| `make handoff` | collects and checks the hand-off views of the final database in `build/handoff/` (`doc/integration.rst`) |
 
 `build/` is scratch and never committed. Each flow stage reruns only when the content of its inputs changes.
 
@@ -64,7 +69,7 @@ You need the tools of the machine image: OpenROAD-flow-scripts in `$FLOW_HOME`, 
 | `rtl/` | SystemVerilog, one module per file; top `kirkbean_scm` |
 | `tb/` | testbench (`kirkbean_scm_tb`) and the simulation models of the two SRAMs |
 | `model/` | Python reference model and Murphi models |
-| `constraints/` | SDC for the modes func, shift and capture |
+| `constraints/` | SDC for the modes func, shift and capture, and for the timing models |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
 | `scripts/` | CI checks, the project's own target checks, scan shift and four-state simulations, IR analysis, layout picture |
 | `signoff/` | sign-off configuration, the locked limits, open items |
