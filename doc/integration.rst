@@ -3,7 +3,7 @@ Integration notes
 
 These notes are for you if you place kirkbean_scm in the NIC. The block is a hard macro of 300.186 by 74.520 um that sits between the host queue block on its north edge and the transport engine on its south edge, with its clock, resets, AXI4-Lite port and scan on the short west edge, where the NIC's clock spine ends. The NIC carries one instance per 400G port, and the two-port product carries two. Every instance uses the same views.
 
-Every figure below comes from the signoff_1 database (the final database of commit 0dc4a1f) unless another run is named. The block is not signed off yet, and the open items are listed in the README.
+Every figure below comes from the final database of run ``signoff_3`` (``make signoff`` at commit b5e5aa0, ``SIGNOFF PASS``), which is release 1.0, unless another run is named.
 
 Views
 -----
@@ -96,23 +96,23 @@ The NIC's clock spine must end at ``clk`` on the west edge, on M4 at y = 38.220 
      - Latest arrival (insertion)
      - Skew across flops
    * - ``core_clk``, SS
-     - 249.1 ps
-     - 281.6 ps
-     - 52.2 ps
+     - 252.3 ps
+     - 283.4 ps
+     - 50.9 ps
    * - ``core_clk``, FF
-     - 168.3 ps
-     - 189.8 ps
-     - 35.8 ps
+     - 171.0 ps
+     - 191.0 ps
+     - 34.5 ps
    * - ``reg_clk``, SS
-     - 241.9 ps
-     - 243.0 ps
-     - 2.3 ps
+     - 239.1 ps
+     - 240.1 ps
+     - 2.0 ps
    * - ``reg_clk``, FF
-     - 162.5 ps
-     - 163.5 ps
-     - 2.3 ps
+     - 162.1 ps
+     - 163.2 ps
+     - 2.2 ps
 
-Arrivals are late arrivals from the ``clk`` pin with the 5% derate, from ``reports/clock_report.rpt``. The timing models give ``clk`` a clock tree latency of 172.6 to 268.2 ps at SS and 117.4 to 180.7 ps at FF. The port budgets count from the mean arrival, so the top-level tree must bring the clocks of the host queue block and the transport engine to their port registers about that much later than to the ``clk`` pin.
+Arrivals are late arrivals from the ``clk`` pin with the 5% derate, from ``reports/clock_report.rpt``. The timing models give ``clk`` a clock tree latency of 170.0 to 261.7 ps at SS and 117.8 to 178.1 ps at FF. The port budgets count from the mean arrival, so the top-level tree must bring the clocks of the host queue block and the transport engine to their port registers about that much later than to the ``clk`` pin.
 
 ``reg_phase`` is a core-domain register that is high in each core cycle that begins with a rising edge of ``reg_clk``. The AXI4-Lite master samples it with ``clk`` beside the west edge, and the block leaves 625 ps of the core cycle for that wire and flop. An edge of ``clk`` that samples ``reg_phase`` high is followed, at the next rising edge of ``clk``, by a rising edge of ``reg_clk``. The master's 400 MHz clock must rise at that edge, so that it launches and samples the AXI4-Lite port on the edges of ``reg_clk``. ``reg_phase`` is 0 while the divider is held and follows the phase from the first ``reg_clk`` edge after it starts.
 
@@ -130,34 +130,34 @@ Inputs and outputs are budgeted against the mean clock arrival at the block's re
      - Worst hold slack, FF
    * - north inputs (``desc_*``, ``pld_*``)
      - 500 ps
-     - +10.2 ps
-     - +6.9 ps
+     - +4.7 ps
+     - +4.9 ps
    * - north outputs (``desc_ready``, ``pld_ready``)
      - 500 ps
-     - +221.4 ps
-     - +55.2 ps
+     - +218.9 ps
+     - +57.6 ps
    * - south inputs (``credit_return``, ``stall``)
      - 560 ps
-     - +453.1 ps
-     - +10.0 ps
+     - +449.9 ps
+     - +6.8 ps
    * - south outputs (``flit_*``)
      - 560 ps
-     - +191.1 ps
-     - +34.5 ps
+     - +192.6 ps
+     - +35.6 ps
    * - AXI4-Lite inputs, against ``reg_clk``
      - 1.25 ns
-     - +568.4 ps
-     - +7.3 ps
+     - +569.4 ps
+     - +20.4 ps
    * - AXI4-Lite outputs, against ``reg_clk``
      - 1.25 ns
      - +875.6 ps
-     - +50.8 ps
+     - +51.0 ps
    * - ``reg_phase``
      - 625 ps
-     - +426.4 ps
-     - +61.7 ps
+     - +429.0 ps
+     - +62.5 ps
 
-The worst setup slack of the block is +10.2 ps in func at SS, and the worst hold slack in func is +2.1 ps at FF. In shift and capture at FF, two register-domain endpoints behind AXI4-Lite inputs miss hold by up to 4.3 ps, the worst from ``axi_awvalid``. ``reports/timing_summary.rpt`` has every mode and corner.
+The worst setup slack of the block is +4.7 ps in func at SS, and the worst hold slack is +0.6 ps at FF in every mode. In shift and capture at FF the AXI4-Lite inputs hold by at least 10.4 ps. ``reports/timing_summary.rpt`` has every mode and corner.
 
 Resets
 ------
@@ -206,7 +206,7 @@ Cells use M1 and M2 rails, and the block's straps run on M5, M6 and M7. Its M8 a
      - x = 5.56 + 10.8k um, 28 stripes from y = 2.151 to 72.369 um
      - x = 3.16 + 10.8k um, 28 stripes from y = 2.151 to 72.369 um
 
-The drop target of 3% per rail holds only if each rail's bumps stand at most 35 um apart over the block, in at least two rows across its height. The project's own analysis (``scripts/ir_floorplan.tcl``, at TT and 0.70 V) places VDD bumps at x = 8.75 + 35k um and VSS bumps at x = 26.25 + 35k um, in rows at y = 19.76 and 54.76 um, each feeding the M9 stripes under a 16 um pad. With them the block's own drop is 14.45 mV (2.06%) on VDD and 13.74 mV (1.96%) on VSS. Sign-off feeds each rail ideally over all its M9 pin shapes and measures 12.7 mV (1.81%) and 12.6 mV (1.80%), so 1.1 to 1.8 mV of the block's drop is in the M9 stripes between the bumps. The worst point of both rails is the supply pin of the staging macro ``u_staging.u_data2.u_macro``. In a hierarchy the drop limit is shared between the levels, since their drops add, so the chip's drop from its supply to the bumps over the block must stay within 0.94% (6.6 mV) on VDD and 1.04% (7.3 mV) on VSS. ``ir/ir_VDD.png`` and ``ir/ir_VSS.png`` are the maps.
+The drop target of 3% per rail holds only if each rail's bumps stand at most 35 um apart over the block, in at least two rows across its height. The project's own analysis (``scripts/ir_floorplan.tcl``, at TT and 0.70 V) places VDD bumps at x = 8.75 + 35k um and VSS bumps at x = 26.25 + 35k um, in rows at y = 19.76 and 54.76 um, each feeding the M9 stripes under a 16 um pad. With them the block's own drop is 14.32 mV (2.05%) on VDD and 13.66 mV (1.95%) on VSS. Sign-off feeds each rail ideally over all its M9 pin shapes and measures 12.7 mV (1.81%) and 12.6 mV (1.80%), so 1.1 to 1.6 mV of the block's drop is in the M9 stripes between the bumps. The worst point of both rails is the supply pin of the staging macro ``u_staging.u_data2.u_macro``. In a hierarchy the drop limit is shared between the levels, since their drops add, so the chip's drop from its supply to the bumps over the block must stay within 0.95% (6.7 mV) on VDD and 1.05% (7.3 mV) on VSS. ``ir/ir_VDD.png`` and ``ir/ir_VSS.png`` are the maps.
 
 Test
 ----
@@ -249,7 +249,7 @@ Every flop is a scan flop in one of 8 chains from ``scan_in[i]`` to ``scan_out[i
      - 1,067
      - inverted
 
-The lockup latch is transparent while ``reg_clk`` is low and adds no shift cycle. Every flop output on a chain inverts, because the ASAP7 scan flop has a QN output only, so each cell holds the bit that entered ``scan_in`` or its inverse. ``scan_chain_cells.tsv`` gives the order and the polarity of every cell. In functional operation ``scan_out`` carries no meaning. In the signoff_1 database ``scan_en`` reaches every scan enable and clock gate test enable (8,574 pins) as one net, whose slew is beyond the Liberty limit, which is an open item.
+The lockup latch is transparent while ``reg_clk`` is low and adds no shift cycle. Every flop output on a chain inverts, because the ASAP7 scan flop has a QN output only, so each cell holds the bit that entered ``scan_in`` or its inverse. ``scan_chain_cells.tsv`` gives the order and the polarity of every cell. In functional operation ``scan_out`` carries no meaning. ``scan_en`` reaches the 8,568 scan enables and leaf clock gate test enables through a tree of 425 buffers. At SS the last enable pin follows the port by 343.3 ps, within a shift cycle, and the worst enable slew is 130.5 ps.
 
 Two instances
 -------------

@@ -440,12 +440,12 @@ Cells use M1 and M2 rails. Straps run on M5 and M6 over the logic and the macros
 Test
 ----
 
-Every flop is a scan flop, in 8 balanced chains stitched by placement from the west end and back. The register-domain flops form one segment, joined to the core flops by a lockup latch. No chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` on their test enable, and the reg_clk gate takes ``test_mode``. Shift is timed as its own mode at 100 MHz, and capture as another.
+Every flop is a scan flop, in 8 balanced chains stitched by placement from the west end and back. The register-domain flops form one segment, joined to the core flops by a lockup latch. No chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` on their test enable, and the reg_clk gate takes ``test_mode``. ``scan_en`` reaches its 8,568 pins through a buffer tree built before the clock tree, with one branch per chain region, four segments along it and a leaf buffer for every 24 pins, which keeps the worst enable slew near 130 ps at SS against the 320 ps limit. Shift is timed as its own mode at 100 MHz, and capture as another.
 
 Routing and ECO
 ---------------
 
-Signals route on M2 to M7 and clocks on M4 to M7, with M1 left to pin access and rails. Timing is repaired at SS and FF after the tree and again on the global routes. The flow reads the functional SDC with ``scan_en`` freed, so that hold repair also covers the flop-to-flop scan links that the shift mode times. The routed database then passes through a scripted ECO in the functional mode, on parasitics extracted in a session of their own. It repairs setup and hold where they miss, legalizes only the new and resized cells, and routes again only the nets that touch them. The ASAP7 technology LEF has no antenna rules, so the flow does not run an antenna repair, and sign-off checks antennas on the routed wires.
+Signals route on M2 to M7 and clocks on M4 to M7, with M1 left to pin access and rails. Timing is repaired at SS and FF after the tree, and hold is then repaired in shift and capture and func is timed again, each mode in a session of its own. The functional passes read the SDC with ``scan_en`` freed, so that hold repair also covers the flop-to-flop scan links. The test-mode passes read the kit's sequential views without the ``when`` condition of the clock gates' CLK to GCLK arc, because OpenSTA passes no clock through a gate whose test enable is held at 1 and would leave the gated registers untimed. Slew and capacitance are repaired with a 20% margin on the global routes, together with timing. The routed database then passes through a scripted ECO in every mode at SS and FF, one corner a session as sign-off times them, on parasitics extracted in a session of their own. It repairs slew, capacitance, setup and hold where they miss, legalizes only the new and resized cells, and routes again only the nets that touch them and their neighbours, starting again with more nets freed if the router finds a pin without an access point. The ASAP7 technology LEF has no antenna rules, so the flow does not run an antenna repair, and sign-off checks antennas on the routed wires.
 
 Verification
 ------------
