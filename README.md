@@ -45,6 +45,24 @@ Open:
 - Hold at FF is met by 0.6 ps, which leaves little for a top level that times the block flat.
 - The SRAM timing views are typical only (10% derate in the constraints), and the SRAM power figures are estimates, so the IR drop and power rest on them.
 
+## Release 1.0
+
+Release 1.0 is the database of `signoff_3` (commit b5e5aa0), with `SIGNOFF PASS` from `signoff run signoff/kirkbean_scm.toml --release` and nothing open (`runs/release_1_0.rst`). `make signoff` rebuilds it from a clean checkout and then writes the hand-off views into `build/handoff/`, each checked on its way:
+
+| View | File |
+|---|---|
+| layout | `kirkbean_scm.gds`, `kirkbean_scm.def` |
+| scan-inserted netlist, the one sign-off judged | `kirkbean_scm.v` |
+| scan chains, cell by cell | `scan_chains.rpt`, `scan_chain_cells.tsv` |
+| abstract with pins, obstructions on M1 to M7 and the M8 and M9 supply stripes | `kirkbean_scm.lef` |
+| timing models at SS and FF, against `clk` | `kirkbean_scm_slow.lib`, `kirkbean_scm_fast.lib` |
+| extracted parasitics, one SPEF for both corners | `kirkbean_scm.spef` |
+| self-contained constraints per mode | `kirkbean_scm_func.sdc`, `kirkbean_scm_shift.sdc`, `kirkbean_scm_capture.sdc` |
+| timing per mode and corner, clock report, pin table | `reports/` |
+| IR maps of VDD and VSS | `ir/` |
+
+`make handoff` alone rebuilds them from an existing final database and its sign-off report. `doc/integration.rst` is written for the chip integrator. Excerpts of the reports are in `runs/handoff_*.txt` and `runs/ir_VDD.png`, `runs/ir_VSS.png`.
+
 ## Using it
 
 You need the tools of the machine image: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and `signoff`, the sign-off command that this project is judged by. Only a `SIGNOFF PASS` from `signoff run signoff/kirkbean_scm.toml` counts as signed off. `rumur` (Debian) is needed for `make model` only, and Python's `matplotlib` (`python3 -m pip install matplotlib`) for the IR maps of `make handoff`.
