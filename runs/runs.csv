@@ -31,3 +31,4 @@ route_6,2026-12-25,passed,route,11.1,0.0,5.0,0,0,,,signoff_3; slew and capacitan
 eco_5,2026-12-25,passed,eco,6.8,0.0,0.6,,0,,,signoff_3; 7 passes in func shift and capture at SS and FF; no slew capacitance setup or hold miss so the routed database passed unchanged
 eco_6,2026-12-25,passed,eco,7.6,0.0,0.5,,0,,,test of the ECO routing path on the signoff_2 routed database: 3 slew misses repaired; 7 cells changed and 440 nets routed clean in the first attempt
 signoff_3,2026-12-25,passed,signoff,4.7,0.0,0.6,0,0,7423.5,54725,SIGNOFF PASS from one make signoff on an empty build/ at b5e5aa0; own checks 238 passed; scan shift; four state and handoff passed
+release_1_0,2026-12-25,passed,signoff,4.7,0.0,0.6,0,0,7423.5,54725,signoff run --release on the signoff_3 database: SIGNOFF PASS with 29 checks passed and nothing open; make handoff and its self-tests passed
