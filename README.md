@@ -8,7 +8,7 @@ The block is **signed off**. One `make signoff` from an empty `build/` at commit
 
 ## Targets and results
 
-Figures name the run that gave them. Runs are in `runs/` (table `runs/runs.csv`), and the figures below come from `signoff_3`, on the final database that `make signoff` built at commit b5e5aa0. Later commits change records and documents only.
+Figures name the run that gave them. Runs are in `runs/` (table `runs/runs.csv`), and the figures below come from `signoff_3`, on the final database that `make signoff` built at commit b5e5aa0. Later commits change records, documents and the report script `scripts/worst_paths.py` only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
