@@ -225,6 +225,8 @@ The block sends at most one flit per cycle, with ``flit_valid`` high, and there 
 
 Each context holds credits. At the end of a core reset every context holds ``INIT_CREDITS`` credits. Each flit on context c uses one credit of c, and each cycle in which ``credit_return[c]`` is high returns one. A flit is never sent on a context that holds no credit. A flit that leaves in cycle f can use only credits returned in cycle f-5 or earlier. The credits held after cycle t are those held before it, plus one if ``credit_return[c]`` was high in cycle t-5, less one if a flit of c leaves in cycle t, and at most 255. A return beyond 255 is lost.
 
+From revision 1, a lost return sets ``STATUS.credit_overflow``. The bit is set at the end of cycle t when, for any context c, ``credit_return[c]`` was high in cycle t-5, no flit of c leaves in cycle t, and c held 255 credits before cycle t. A return and a flit of one context in one cycle at 255 lose nothing. The bit tells you that the transport engine returned more credits than it was given, so its credit state no longer matches the block's.
+
 While ``stall[c]`` is high, context c is stalled. A flit of context c leaves in cycle f only if ``stall[c]`` was low in cycle f-5. Flits already on their way therefore still leave in the first 4 cycles of a stall, and none leaves from the fifth cycle until 5 cycles after the stall ends. A stall delays flits and never drops them.
 
 Context assignment
@@ -263,7 +265,7 @@ The AXI4-Lite port runs on ``reg_clk``. Every register is 32 bits wide at a word
      - ``CONFIG``
      - RO
      - see text
-     - 7:0 ``NUM_CTX``, 15:8 segments (128), 23:16 owed limit (32)
+     - 7:0 ``NUM_CTX``, 15:8 segments (128), 23:16 owed limit (32), 31:24 ``revision`` (see Revisions)
    * - 0x008
      - ``CONTROL``
      - RW
@@ -308,7 +310,7 @@ The AXI4-Lite port runs on ``reg_clk``. Every register is 32 bits wide at a word
      - ``STATUS``
      - RW1C
      - 0
-     - 0 ``seq_error``: a descriptor was dropped since the bit was last cleared
+     - 0 ``seq_error``: a descriptor was dropped since the bit was last cleared; 1 ``credit_overflow``: a credit return was lost at the 255 ceiling since the bit was last cleared (from revision 1)
    * - 0x044
      - ``ERROR_PAIR``
      - RO
@@ -320,7 +322,7 @@ The AXI4-Lite port runs on ``reg_clk``. Every register is 32 bits wide at a word
 
 Each access is answered with OKAY, and with SLVERR at an offset that the table does not list, where a read returns 0 and a write changes nothing. The block accepts a write when both ``axi_awvalid`` and ``axi_wvalid`` are high, with ``axi_awready`` and ``axi_wready`` high together, and a read when ``axi_arvalid`` is high. It holds one write response and one read response at a time, and accepts no new write or read until the response has been taken.
 
-When a write and a read are accepted in the same ``reg_clk`` cycle, the read returns the value from before the write. A counter read returns the count at the ``reg_clk`` edge that accepts the read. Unaligned offsets are not listed, so they answer SLVERR. A write of 1 to ``STATUS.seq_error`` in the same cycle as a new drop leaves the bit set and ``ERROR_PAIR`` holding the new pair.
+When a write and a read are accepted in the same ``reg_clk`` cycle, the read returns the value from before the write. A counter read returns the count at the ``reg_clk`` edge that accepts the read. Unaligned offsets are not listed, so they answer SLVERR. A write of 1 to ``STATUS.seq_error`` in the same cycle as a new drop leaves the bit set and ``ERROR_PAIR`` holding the new pair. A write of 1 to a ``STATUS`` bit clears it at the end of the first core cycle after the ``reg_clk`` edge that accepts the write (the core cycle in which ``reg_phase`` is high). That core cycle is the one that "the same cycle" means here: a drop or lost return in it or later leaves the bit set, and one in an earlier core cycle is cleared with it. A write of 1 to one bit of ``STATUS`` clears that bit alone, and needs ``axi_wstrb[0]``. From revision 1, a write of 1 to ``STATUS.credit_overflow`` in the same cycle as a new lost return leaves it set. Like ``seq_error``, ``credit_overflow`` is core-domain state.
 
 Cases where two requests meet
 -----------------------------
@@ -342,6 +344,8 @@ Cases where two requests meet
      - accepted as usual and discarded, with its staging segments returned
    * - drop and ``STATUS`` clear in one cycle
      - the bit stays set and ``ERROR_PAIR`` holds the new pair
+   * - lost credit return and ``STATUS.credit_overflow`` clear in one cycle (from revision 1)
+     - the bit stays set
    * - flits of two contexts ready in one cycle
      - round-robin, the order is free
 
@@ -382,3 +386,21 @@ The core logic enters reset at the second rising edge of ``clk`` after ``rst_cor
 The register domain enters reset at the second rising edge of ``reg_clk`` after ``rst_reg_n`` falls. From that edge the AXI4-Lite port accepts nothing (``axi_awready``, ``axi_wready`` and ``axi_arready`` low), and ``axi_bvalid`` and ``axi_rvalid`` are low, so a response not yet taken is lost. The port accepts transfers again within 4 ``reg_clk`` cycles after ``rst_reg_n`` rises, and within 5 ``reg_clk`` edges after a held divider starts again. The message path runs on through a register reset, with the reset values of ``CONTROL`` and ``STALL_THRESHOLD``.
 
 The clock divider runs through either reset alone. While both resets are low together it is held, ``reg_clk`` stops low and ``reg_phase`` is 0. The AXI4-Lite outputs keep their values while ``reg_clk`` is stopped, and no transfer is taken. It starts again at the first release, and ``reg_phase`` gives its phase from the first ``reg_clk`` edge on. Whenever ``reg_clk`` has been held, the register domain is in reset from the first ``reg_clk`` edge after it starts for 4 ``reg_clk`` cycles, whatever the order of the releases, so a register reset always acts. At power-up both resets must be low together for at least 8 cycles of a running ``clk``.
+
+Revisions
+---------
+
+``CONFIG.revision`` tells software which register set it talks to. Everything not listed here is the same in both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Releases
+     - Change
+   * - 0
+     - 1.0 (block), 1.1 (dense derivative)
+     - first release, ``CONFIG`` 31:24 reads 0
+   * - 1
+     - 1.2 (ECO 1 on the block and on the dense derivative)
+     - ``STATUS.credit_overflow`` (bit 1), ``CONFIG`` 31:24 reads 1

@@ -212,3 +212,29 @@ Findings for the specification
 - The completion queue must keep room for two completions beyond the level that sets ``cmpl_full``, as the specification states, with the completion posted at the edge that registers the selection. A queue of two entries with the flag at one overflowed.
 - The head descriptor waits for its bank's queued completions as well as for write-backs, about two cycles per completion. The specification, section Order unit, gives only the write-back cases.
 - The outstanding field must hold the messages in flight plus the completions posted and queued, at most 138.
+
+The reference model
+-------------------
+
+The reference model (``model/kirkbean_ref.py``) checks the flits that left the block against their stimulus and gives the registers that software would read at the end of the run. Its configuration carries the revision of the block, 0 for the released block and 1 after ECO 1, with 0 as the default. You run its tests with::
+
+   python3 -m pytest -q tests/test_model.py
+
+The credit rule is the same in both revisions. The model keeps a credit ledger for every context and records each return that is lost at the ceiling of 255 credits. A return of cycle t-5 is lost when no flit of its context leaves in cycle t and the context holds 255 credits. A return and a flit of one context in one cycle lose nothing, and a flit of another context does not save the return. The report lists every loss by cycle and context in either revision.
+
+Revision 1 adds two register fields, and the model gives both. With revision 1 the model sets ``STATUS.credit_overflow`` when the report lists a loss on any context, and the first entry gives the cycle of the loss that set it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Revision 0
+     - From revision 1
+   * - ``CONFIG`` 31:24 ``revision``
+     - 0 (``CONFIG`` reads 0x00208020 with 32 contexts)
+     - 1 (``CONFIG`` reads 0x01208020 with 32 contexts)
+   * - ``STATUS`` 1 ``credit_overflow``, RW1C
+     - always 0
+     - set by a lost credit return
+
+The model has no register writes, so clears of ``STATUS`` are left to the testbench. ``credit_overflow`` is core-domain state like ``seq_error``. A core reset clears it and a register reset leaves it, and a write of 1 in the same cycle as a new loss leaves it set. A write of 1 to one bit of ``STATUS`` clears that bit alone. Because the report gives the cycle of every loss, the testbench can tell which losses fall after its own clear.

@@ -9,7 +9,10 @@ from dataclasses import dataclass, field
 
 SEGMENT_BYTES = 64
 MAX_SEGMENTS = 64
+STAGING_SEGMENTS = 128
+OWED_LIMIT = 32
 CREDIT_LIMIT = 255
+REVISIONS = (0, 1)
 OFFSET_MODULUS = 1 << 24
 FLIT_GBPS = 512 * 0.8
 BANKS = 4
@@ -100,6 +103,15 @@ class Config:
     init_credits: int = 0x10
     stall_threshold: int = 0x100
     rebind_en: bool = True
+    revision: int = 0
+
+    def __post_init__(self):
+        if self.revision not in REVISIONS:
+            raise ValueError(f"revision {self.revision} is not one of {REVISIONS}")
+
+    @property
+    def register_value(self):
+        return pack([(self.num_ctx, 7, 0), (STAGING_SEGMENTS, 15, 8), (OWED_LIMIT, 23, 16), (self.revision, 31, 24)])
 
 
 @dataclass
@@ -185,8 +197,8 @@ def accept_messages(stimulus):
             descriptor = stimulus.descriptors[cycle]
             if isinstance(descriptor, int):
                 descriptor = Descriptor.decode(descriptor)
-            if len(owed) >= 32:
-                raise ContractError(f"cycle {cycle}: descriptor while 32 descriptors are owed payload")
+            if len(owed) >= OWED_LIMIT:
+                raise ContractError(f"cycle {cycle}: descriptor while {OWED_LIMIT} descriptors are owed payload")
             dropped = descriptor.seq != next_seq[descriptor.pair]
             message = Message(len(messages), descriptor, cycle, dropped, sent=[None] * descriptor.segments)
             messages.append(message)
@@ -233,6 +245,7 @@ class Violation:
 class Report:
     violations: list
     registers: dict
+    lost: list = field(default_factory=list)
 
     @property
     def ok(self):
@@ -243,10 +256,11 @@ class Report:
         return {violation.rule for violation in self.violations}
 
 
-def credit_violations(stimulus, flits_by_context, config):
+def credit_ledger(stimulus, flits_by_context, config):
     violations = []
-    for context, cycles in flits_by_context.items():
-        sends = Counter(cycles)
+    lost = []
+    for context in sorted(set(range(config.num_ctx)) | set(flits_by_context)):
+        sends = Counter(flits_by_context.get(context, []))
         returns = {cycle + CREDIT_DELAY for cycle, mask in stimulus.credit_returns.items() if mask >> context & 1}
         balance = config.init_credits
         for cycle in sorted(set(sends) | returns):
@@ -254,8 +268,13 @@ def credit_violations(stimulus, flits_by_context, config):
             if available < sends[cycle]:
                 violations.append(Violation("credit", cycle, f"context {context} holds {available} credits for {sends[cycle]} flits"))
                 available = sends[cycle]
-            balance = min(CREDIT_LIMIT, available - sends[cycle])
-    return violations
+            balance = available - sends[cycle]
+
+            # drop a return beyond the ceiling
+            if balance > CREDIT_LIMIT:
+                lost.append((cycle, context))
+                balance = CREDIT_LIMIT
+    return violations, sorted(lost)
 
 
 def check(stimulus, flits, config=None, complete=False):
@@ -357,7 +376,8 @@ def check(stimulus, flits, config=None, complete=False):
 
         message.sent[index] = cycle
 
-    violations += credit_violations(stimulus, flits_by_context, config)
+    credit_errors, lost = credit_ledger(stimulus, flits_by_context, config)
+    violations += credit_errors
 
     # completeness
     if complete:
@@ -369,8 +389,14 @@ def check(stimulus, flits, config=None, complete=False):
     registers["FLIT_COUNT"] = len(flits)
     registers["MSG_COUNT"] = sum(1 for message in messages if not message.dropped and message.done)
     registers["REBIND_COUNT"] = rebinds
+    registers["CONFIG"] = config.register_value
+
+    # set credit_overflow from revision 1
+    if config.revision >= 1 and lost:
+        registers["STATUS"] |= 1 << 1
+
     violations.sort(key=lambda item: (item.cycle is None, item.cycle or 0))
-    return Report(violations, registers)
+    return Report(violations, registers, lost)
 
 
 def judge_move(stimulus, config, pair_messages, message, old_context, cycle):

@@ -297,6 +297,75 @@ def test_bad_header_format():
     caught(check(stimulus, [flit(entries[0], 0, 20, 40)], Config(num_ctx=32)), "format")
 
 
+# Credit overflow, revision 1
+
+def ceiling(report):
+    print(f"losses {report.lost}, STATUS {report.registers['STATUS']:#x}")
+    assert report.ok, report.violations
+    return report
+
+
+def test_lost_return_sets_credit_overflow():
+    config = Config(num_ctx=4, init_credits=255, revision=1)
+    stimulus = Stimulus()
+    stimulus.return_credit(2, 10)
+    report = ceiling(check(stimulus, [], config))
+    assert report.lost == [(15, 2)]
+    assert report.registers["STATUS"] == 0b10
+
+
+def test_lost_returns_on_several_contexts():
+    config = Config(num_ctx=4, init_credits=255, revision=1)
+    stimulus, entries = scenario([(0, 0, 1)])
+    stimulus.credit_returns[10] = 0b1101
+    stimulus.return_credit(0, 14)
+    report = ceiling(check(stimulus, whole(entries[0], 15, 1), config))
+    assert report.lost == [(15, 0), (15, 2), (15, 3), (19, 0)]
+    assert report.registers["STATUS"] == 0b10
+
+
+def test_credits_reach_ceiling_without_loss():
+    config = Config(num_ctx=4, init_credits=253, revision=1)
+    stimulus = Stimulus()
+    stimulus.return_credit(0, 10)
+    stimulus.return_credit(0, 11)
+    report = ceiling(check(stimulus, [], config))
+    assert report.lost == []
+    assert report.registers["STATUS"] == 0
+    stimulus.return_credit(0, 12)
+    assert ceiling(check(stimulus, [], config)).lost == [(17, 0)]
+
+
+def test_return_and_flit_at_ceiling_lose_nothing():
+    config = Config(num_ctx=4, init_credits=255, revision=1)
+    stimulus, entries = scenario([(0, 0, 1)])
+    stimulus.return_credit(1, 15)
+    report = ceiling(check(stimulus, whole(entries[0], 20, 1), config))
+    assert report.lost == []
+    assert report.registers["STATUS"] == 0
+    stimulus.return_credit(1, 16)
+    assert ceiling(check(stimulus, whole(entries[0], 20, 1), config)).lost == [(21, 1)]
+
+
+def test_revision_0_never_sets_credit_overflow():
+    stimulus, _ = scenario([(3, 5, 1)])
+    stimulus.credit_returns[10] = 0b1111
+    released = ceiling(check(stimulus, [], Config(num_ctx=4, init_credits=255)))
+    revised = ceiling(check(stimulus, [], Config(num_ctx=4, init_credits=255, revision=1)))
+    assert released.lost == revised.lost == [(15, 0), (15, 1), (15, 2), (15, 3)]
+    assert released.registers["STATUS"] == 0b01
+    assert revised.registers["STATUS"] == 0b11
+
+
+def test_config_register_of_each_revision():
+    stimulus = Stimulus()
+    assert check(stimulus, []).registers["CONFIG"] == 0x00208020
+    assert check(stimulus, [], Config(revision=1)).registers["CONFIG"] == 0x01208020
+    assert Config(num_ctx=48, revision=1).register_value == 0x01208030
+    with pytest.raises(ValueError):
+        Config(revision=2)
+
+
 # Figures of the cycle model
 
 def test_figures_agree_with_interface(capsys):
