@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show. A second review of the plan added three cases (S1 to S3), and the project's own runs found P1 to P3. The section on the dense derivative had its own review (D1 to D7). The table keeps each finding, the fix, and the test or run that covers it. Where a run is named, its result is in the run records (runs/) and the README's table.
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show. A second review of the plan added three cases (S1 to S3), and the project's own runs found P1 to P3. The section on the dense derivative had its own review (D1 to D7), and so did the plan and RTL patch of ECO 1 (E1 to E12). The table keeps each finding, the fix, and the test or run that covers it. Where a run is named, its result is in the run records (runs/) and the README's table.
 
 .. list-table::
    :header-rows: 1
@@ -142,5 +142,67 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - The specification cites the derivative's limits, which replace the starting utilization for the derivative only, and compares the outline with theirs.
      - ``signoff_5`` (die area goal)
+   * - E1
+     - The interface said that a ``STATUS`` clear in the same cycle as a new loss leaves the bit set, without saying which core cycle of the two-cycle ``reg_clk`` write that is. A loss in the core cycle before the clear acts is erased, one in it is kept.
+     - moderate
+     - The interface document states that a clear acts at the end of the first core cycle after the accepting ``reg_clk`` edge (``reg_phase`` high), and that a drop or loss in that cycle or later leaves the bit set. This also holds for ``seq_error`` as released.
+     - bench run ``test=credit_overflow`` (loss swept over the cycles around the clear)
+   * - E2
+     - Routing the nets of every cell within 1 um of a new cell again also routed those cells' clock leaf and scan enable nets, so the released clock arrivals need not stand.
+     - moderate
+     - The neighbours' clock and scan enable nets keep their wires. Only the two leaf nets that gain a flop and the scan enable nets that gain a pin are routed again. The clock report is run on the ECO databases.
+     - ``eco1_block``, ``eco1_dense`` (own clock report)
+   * - E3
+     - The released ECO passes end on setup at SS, so a resize in that pass could take hold at FF with no pass left to repair it.
+     - moderate
+     - The ECO adds a last round of hold at FF in func, shift and capture.
+     - ``eco1_block``, ``eco1_dense`` (hold at FF in every mode)
+   * - E4
+     - The plan said that no released cell moves, and its estimate table counted moved, resized and removed cells.
+     - moderate
+     - The plan says that the patch itself moves no released cell, that the repairs may, and lists what the frozen comparison keeps and what it counts.
+     - sign-off ``frozen`` check with its exceptions
+   * - E5
+     - The figures were given once for two databases, and the derivative's cones were said to come from the block's synthesis settings.
+     - moderate
+     - The derivative is built from the block's synthesized netlist, so one patched netlist serves both. Figures that differ (removed cells, neighbours) are given for each.
+     - ``eco1_block``, ``eco1_dense``
+   * - E6
+     - The nearest leaf of a new flop's clock could be a gated leaf, which would clock it only now and then.
+     - moderate
+     - Neighbours are the registers of the module on the same clock net of the synthesized netlist, so their leaves have the new flop's gating. The plan says so.
+     - bench and gate-level runs of sign-off on the ECO netlists
+   * - E7
+     - The resize estimate, the path depth (five gates), the wire length and the sum of nets routed again were not supported.
+     - moderate
+     - Estimates reworked: about 200 nets gain a load on a loop with 4.7 ps of setup slack, about seven gate levels, about 90 um, and the nets counted from their parts.
+     - sign-off goals on the ECO figures
+   * - E8
+     - The revisions table listed a per-bit clear of ``STATUS`` as new in revision 1, but revision 0 already cleared ``seq_error`` only on data bit 0.
+     - minor
+     - Table corrected. The bench writes 0x1, 0x2 and 0x3 and a write with ``axi_wstrb[0]`` low.
+     - bench run ``test=credit_overflow``
+   * - E9
+     - The rule said that the context holds 255 credits, which read as after the cycle would flag a return at 254.
+     - minor
+     - Worded as 255 credits held before the cycle.
+     - bench run ``test=credit_overflow`` (context at exactly 255)
+   * - E10
+     - Both new flops could land on one chain, and the plan stated two chains of 1,069.
+     - minor
+     - The plan gives the rule and the records give each chain's length.
+     - ``eco1_block``, ``eco1_dense`` (scan shift)
+   * - E11
+     - The plan did not say whether the starting database holds fill, which leaves no free sites if every released cell is locked.
+     - minor
+     - The stage removes the fillers first, and fill is placed again at the end.
+     - ``eco1_block``, ``eco1_dense``
+   * - E12
+     - The plan named ``sel_grant`` and the patch ``ctx_selected``. If they differed, a return at 255 could be misjudged.
+     - minor
+     - ``ctx_selected`` is ``sel_grant``, and the flag reads the count's own update terms. The plan says so.
+     - bench run ``test=credit_overflow`` (return and flit at 255)
 
 The reviewers also checked these and found them sound: field widths (token 31 of 32 bits, link entry and header 64 of 64), the uncontended 9-cycle schedule, the token decision at the slow corner (about 715 of 1,250 ps), the read-address fan-out (about 880 ps of slack), port paths, pin counts per edge, and shift at 100 MHz.
+
+For ECO 1 the reviewer also traced these and found them sound: a loss on one or several contexts, a return and a flit at 255, a clear acting exactly once, writes of 0x1, 0x2 and 0x3, each reset alone and both together, the revision field in both revisions, the four changed registers, the 257-gate count and the 0.6 fF load of an added clock pin.

@@ -568,6 +568,94 @@ Results
 
 Run ``signoff_5`` built the derivative at commit ab464f7 and signed it off. Its cells take 68.8% of the core, setup at SS is met by 17.8 ps and hold at FF by 0.6 ps, ``core_clk`` reaches 263.0 ps at SS with 36.6 ps of skew, and the own IR analysis gives 2.20% on VDD and 2.07% on VSS. The routed database needed one ECO pass, for setup (from -12.8 ps) and for the far loads of one 104-load net of the interleaver's selection, which went over the slew limit on the routed wires and were put behind a buffer of their own (run record ``dense_1``).
 
+ECO 1
+-----
+
+ECO 1 is the first functional change after release. It adds ``STATUS.credit_overflow`` and the ``CONFIG.revision`` field (revision 1, as the interface document gives under Registers and Revisions) to release 1.0 (the block) and release 1.1 (the dense derivative). It is made on their routed databases, so both releases stay exactly as released and make still rebuilds them. The RTL and testbench changes are patches in ``eco/``, which make applies to a copy in ``build/eco1/src``. You build it with ``ECO=eco1`` on any back-end or hand-off target, and it builds in ``build/eco1/`` (block) and ``build/dense/eco1/`` (derivative).
+
+Registers and cones
+~~~~~~~~~~~~~~~~~~~
+
+The patch adds two registers and changes the fan-in of two. No port, register offset, clock or constraint changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Change
+     - Fan-in
+   * - ``u_counters.credit_overflow``
+     - ``core_clk``
+     - new, set on a lost return, cleared by a core reset or its own clear
+     - the 20 contexts' ``credits`` (8 bits each), ``credit_returned`` and ``ctx_selected``, which are the terms of the credit count's own update; ``status_clear_overflow``, ``reg_phase``, the core reset
+   * - ``u_regfile.status_clear_overflow``
+     - ``reg_clk``
+     - new, one-cycle clear for bit 1, decoded like ``status_clear`` for bit 0 (``axi_wstrb[0]`` and its data bit)
+     - the write handshake, ``axi_awaddr``, ``axi_wstrb[0]``, ``axi_wdata[1]``, the register reset
+   * - ``u_regfile.axi_rdata[1]``
+     - ``reg_clk``
+     - ``STATUS`` bit 1 joins the read multiplexer
+     - ``axi_araddr``, every register's bit 1, ``credit_overflow``
+   * - ``u_regfile.axi_rdata[24]``
+     - ``reg_clk``
+     - ``CONFIG`` bit 24 reads 1
+     - ``axi_araddr``, every register's bit 24
+
+``ctx_selected`` is the interleaver's ``sel_grant`` register, so the flag reads the same three terms (return, selection and a count of 255) that make the count drop the return.
+
+Synthesis maps the whole design at once, so a resynthesized netlist differs from the released one far from the change. Compared gate by gate, 6,881 register cones of the two netlists differ. The ECO stage therefore finds the changed registers in the elaborated RTL of both versions, bit by bit, where exactly these four differ, and takes their cones from the netlist synthesized from the patched RTL with the block's settings. The derivative was built from the block's synthesized netlist, so that one patched netlist serves both databases. Every other register keeps its released cone, which is the same function because its RTL is unchanged. Sign-off's equivalence check compares each final netlist with the patched netlist register by register.
+
+Size and placement
+~~~~~~~~~~~~~~~~~~
+
+The four cones hold 257 gates in both databases, since both carry the same 20 contexts. The credit check is an AND of eight credit bits, the return and the inverted selection for each context, an OR tree over the contexts and the flop's set and clear, about seven gate levels in all. The two read-multiplexer cones are copied whole, with their address decode, because the released database's decode has been buffered and resized and has no matching nets. They replace the gates that only the old ``axi_rdata[1]`` and ``axi_rdata[24]`` cones read, which are removed: 20 in the block and 22 in the derivative, where repair had buffered those cones differently.
+
+The stage removes the released database's filler cells first. Each new cell starts at the mean position of the placed cells it connects to, gate by gate from the cone's edge inward, and is then legalized with every released cell locked, so the patch itself moves and resizes no released cell. If legalization fails, the stage stops. The credit check lands in the context assigner's area, about 125 um from the west edge, and the new flops between it and the register file at the west edge, so the longest new wire, from the OR tree to ``credit_overflow``, is about 90 um. About 3,000 released cells (3,400 in the derivative) lie within 1 um of a new cell. Their signal nets are routed again with the new ones, because a cell legalized beside a routed pin can take that pin's only access point. Their clock and scan enable nets keep their wires, so the released clock arrivals stand, and a pin that the router then finds without access has its nets freed by the routing loop.
+
+The ECO repairs may resize and move cells as the released ECO stage does. About 200 nets gain a load (160 credit bits, 20 returns, 20 selections, ``reg_phase``, the read address and the register bits of the two read cones). Each gains one gate input, under 1 fF, which slows the credit loop by a few ps. The block's func setup slack at SS is 4.7 ps at release, so a few of those drivers may need a larger size. The estimates, which the ECO configurations allow twice over as their own goals, are the same for both databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Basis
+   * - cells added
+     - 280
+     - 257 gates and 2 flops, and about 20 buffers from the repairs
+   * - cells removed
+     - 22
+     - the old read-multiplexer cones' own gates
+   * - cells resized
+     - 10
+     - drivers of nets that gained loads on the credit loop
+   * - cells moved
+     - 10
+     - resized cells that the legalizer shifts
+   * - nets routed again
+     - 3,000
+     - the new cells' nets (about 1,000) and the neighbours' signal nets (about 2,000), and some tens for the repairs
+
+Clock tree and scan
+~~~~~~~~~~~~~~~~~~~
+
+No clock buffer is added or moved. Each new flop is connected to the nearest leaf net among those that clock its RTL neighbours, which are the registers of its own module on the same clock net of the synthesized netlist. A neighbour's leaf therefore has the same gating as the new flop's RTL clock: ungated ``core_clk`` for ``credit_overflow`` and ``reg_clk`` for ``status_clear_overflow``. One more flop on a leaf adds about 0.6 fF to a net that drives 8 to 20 pins, so the leaf's arrival moves by well under a picosecond. The project's clock report gives the arrivals and skew of the ECO databases themselves.
+
+Each new flop takes the scan enable of the nearest scan flop and goes into the chain of the nearest chain flop of its own clock domain, ahead of that flop, whose scan input it takes. The register-domain flop therefore joins the register segment ahead of the lockup latch, whichever way the chain runs, and the core flop a core segment. Both flops may land on one chain, which then grows by two cells. Because every flop output on a chain inverts, the cells after a new flop change polarity. The stage rewrites the chain list, and the hand-off rewrites ``scan_chain_cells.tsv`` from it. The ECO records give each chain's final length.
+
+Repairs and routing
+~~~~~~~~~~~~~~~~~~~
+
+The patched database is routed globally (incrementally, with the touched nets' wires destroyed) and judged there, at SS in func, before detailed routing. It then goes through the released ECO passes (func at SS and FF, shift and capture at FF and SS, and func at SS again), each on parasitics extracted in a session of its own, and a last round of hold at FF in func, shift and capture, so that no pass that can speed a path up comes after the hold repairs. Each pass repairs slew, capacitance, setup (func) and hold where they miss, legalizes only new and resized cells, and routes again only the nets that touch them. The new scan links are short flop-to-flop paths and may need a hold buffer in shift at FF, as the released links did. Fill, extraction and the GDS follow as in the released flow.
+
+The credit check's longest path runs from a context's credit flops through about seven gate levels and up to 90 um of wire to ``credit_overflow``, well inside a core cycle at SS. ``credit_overflow`` reaches ``axi_rdata[1]`` as ``seq_error`` does, over a core-to-register path that is timed in full. The path from ``status_clear_overflow`` to ``credit_overflow`` runs from the register domain into the core domain like that from ``status_clear`` to ``seq_error``, and is repaired for hold in every mode at FF.
+
+Frozen comparison
+~~~~~~~~~~~~~~~~~
+
+Sign-off compares each ECO database with its released final database and keeps ports, pin shapes and order, the outline, the placement of every released cell and the clock tree. The cells that the ECO removes, resizes or moves are listed as exceptions, each with its reason. Routing, fill, parasitics and timing are not frozen: the nets routed again are counted as a figure, and timing is signed off afresh.
+
 Verification
 ------------
 
