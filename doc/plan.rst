@@ -634,8 +634,8 @@ The ECO repairs may resize and move cells as the released ECO stage does. About 
      - 10
      - resized cells that the legalizer shifts
    * - nets routed again
-     - 3,000
-     - the new cells' nets (about 1,000) and the neighbours' signal nets (about 2,000), and some tens for the repairs
+     - 4,500
+     - the new cells' nets (about 1,000), the neighbours' signal nets (about 3,000 in the block and 3,500 in the derivative) and some tens for the repairs
 
 Clock tree and scan
 ~~~~~~~~~~~~~~~~~~~
