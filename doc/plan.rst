@@ -689,4 +689,6 @@ The testbench is written from the interface document, apart from the RTL. It mod
    * - ``reset_phases``
      - each reset at every core-cycle offset of a register transfer, and after a held divider; flit outputs held while ``flit_valid`` is low
 
+One control mutant survives sign-off's draw: the enable of the descriptor register in ingest (``desc_accept`` in ``if (desc_accept)``) stuck at 1, so that ``desc_pair``, ``desc_seq``, ``desc_tag``, ``desc_stage_ptr`` and ``desc_head_seg`` load ``desc_data`` in every cycle. It changes no output, for these reasons. The register is read only by the two halves of the descriptor queue. They write it to the queue and its SRAM only with ``desc_push``, which is ``desc_accept`` one cycle late, and in that cycle both versions hold the descriptor that the accepting edge loaded. Otherwise a half passes it on as head data only while it holds no entry, so ``head_valid`` is low. The order unit acts on the head only with ``head_valid``: a bank reads for the head, pops it and stages it only when ``head_here`` is high, and with ``head_valid`` low the head's row reaches at most the address pins of a bank that does not read. Sign-off's proof did not finish within its time limit, so the mutant is counted as a survivor, within the bars (95% of the control draw caught).
+
 The Murphi models of the ordering protocol (the model document) and the Python reference model (``model/kirkbean_ref.py``) state the same rules in executable form.
