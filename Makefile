@@ -9,7 +9,11 @@ help:
 
 include flow/flow.mk
 include flow/back.mk
-SIGNOFF_NAME := $(if $(filter block,$(VARIANT)),kirkbean_scm,kirkbean_scm_$(VARIANT))
+include flow/eco1.mk
+SIGNOFF_NAME := $(if $(filter block,$(VARIANT)),kirkbean_scm,kirkbean_scm_$(VARIANT))$(if $(ECO),_$(ECO))
+ifneq ($(ECO),)
+HANDOFF_OUT ?= $(VARIANT_ROOT)/$(ECO)/handoff
+endif
 CONFIG := signoff/$(SIGNOFF_NAME).toml
 include flow/handoff.mk
 
@@ -30,6 +34,7 @@ signoff-early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB) -j $(JOBS) --out build/signoff/$(SIGNOFF_NAME)_early
 
 signoff:
-	JOBS=$(JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" DENSE_SIGNOFF_FLAGS="$(DENSE_SIGNOFF_FLAGS)" bash scripts/signoff_checks.sh
+	JOBS=$(JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" DENSE_SIGNOFF_FLAGS="$(DENSE_SIGNOFF_FLAGS)" \
+	  ECO_SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" DENSE_ECO_SIGNOFF_FLAGS="$(DENSE_ECO_SIGNOFF_FLAGS)" bash scripts/signoff_checks.sh
 
 .PHONY: help test bench model model-test signoff signoff-early

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show. A second review of the plan added three cases (S1 to S3), and the project's own runs found P1 to P3. The section on the dense derivative had its own review (D1 to D7), and so did the plan and RTL patch of ECO 1 (E1 to E12). The table keeps each finding, the fix, and the test or run that covers it. Where a run is named, its result is in the run records (runs/) and the README's table.
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show. A second review of the plan added three cases (S1 to S3), and the project's own runs found P1 to P3. The section on the dense derivative had its own review (D1 to D7), and so did the plan and RTL patch of ECO 1 (E1 to E12). The ECO's testbench then found a fault of the released credit count (E13), and the fix had a review of its own (E14). The table keeps each finding, the fix, and the test or run that covers it. Where a run is named, its result is in the run records (runs/) and the README's table.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +202,17 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - ``ctx_selected`` is ``sel_grant``, and the flag reads the count's own update terms. The plan says so.
      - bench run ``test=credit_overflow`` (return and flit at 255)
+   * - E13
+     - A context at 255 credits gets a return in cycle t-5 and sends a flit in cycle t. The rule keeps 255 and loses nothing, but the released count takes the return one cycle ahead of the flit, drops it at 255, and falls to 254. The new bit was set.
+     - serious
+     - The patch holds such a return for one cycle in ``credit_pending``, where it pays for the flit, and flags the loss only when no flit is selected. Releases 1.0 and 1.1 keep the fault, which needs a return beyond what the transport engine was given, and the interface document's revisions table says so.
+     - bench run ``test=credit_overflow`` (a return swept across a flit at 255; it fails on the first patch)
+   * - E14
+     - The interface said that ``credit_overflow`` is set at the end of the loss's cycle t, but the block knows of the loss when it selects the flits of cycle t, in cycle t-3. A clear in cycle t-2 would then clear a loss that the text said it leaves set.
+     - serious
+     - The interface document gives the loss's cycle t and sets the bit at the end of cycle t-3, and the rule for a clear in the same cycle counts from the cycle that sets the bit.
+     - bench run ``test=credit_overflow`` (loss swept over the core cycles around a clear)
 
 The reviewers also checked these and found them sound: field widths (token 31 of 32 bits, link entry and header 64 of 64), the uncontended 9-cycle schedule, the token decision at the slow corner (about 715 of 1,250 ps), the read-address fan-out (about 880 ps of slack), port paths, pin counts per edge, and shift at 100 MHz.
 
-For ECO 1 the reviewer also traced these and found them sound: a loss on one or several contexts, a return and a flit at 255, a clear acting exactly once, writes of 0x1, 0x2 and 0x3, each reset alone and both together, the revision field in both revisions, the four changed registers, the 257-gate count and the 0.6 fF load of an added clock pin.
+For ECO 1 the reviewer also traced these and found them sound: a loss on one or several contexts, a return and a flit at 255, a clear acting exactly once, writes of 0x1, 0x2 and 0x3, each reset alone and both together, the revision field in both revisions, the four changed registers and the 257-gate count of the first patch, and the 0.6 fF load of an added clock pin. The review of the counter fix modelled the patched count against the credit rule over every 8-cycle sequence from 252 to 255 and from 0 and 1, and over 3,000 random runs of 400 cycles, and found the count right in every case.

@@ -225,7 +225,7 @@ The block sends at most one flit per cycle, with ``flit_valid`` high, and there 
 
 Each context holds credits. At the end of a core reset every context holds ``INIT_CREDITS`` credits. Each flit on context c uses one credit of c, and each cycle in which ``credit_return[c]`` is high returns one. A flit is never sent on a context that holds no credit. A flit that leaves in cycle f can use only credits returned in cycle f-5 or earlier. The credits held after cycle t are those held before it, plus one if ``credit_return[c]`` was high in cycle t-5, less one if a flit of c leaves in cycle t, and at most 255. A return beyond 255 is lost.
 
-From revision 1, a lost return sets ``STATUS.credit_overflow``. The bit is set at the end of cycle t when, for any context c, ``credit_return[c]`` was high in cycle t-5, no flit of c leaves in cycle t, and c held 255 credits before cycle t. A return and a flit of one context in one cycle at 255 lose nothing. The bit tells you that the transport engine returned more credits than it was given, so its credit state no longer matches the block's.
+From revision 1, a lost return sets ``STATUS.credit_overflow``. A return is lost in cycle t when, for any context c, ``credit_return[c]`` was high in cycle t-5, no flit of c leaves in cycle t, and c held 255 credits before cycle t. A return and a flit of one context in one cycle at 255 lose nothing. The block selects the flits of cycle t in cycle t-3, so it knows of the loss then, and the bit is set at the end of cycle t-3. The bit tells you that the transport engine returned more credits than it was given, so its credit state no longer matches the block's.
 
 While ``stall[c]`` is high, context c is stalled. A flit of context c leaves in cycle f only if ``stall[c]`` was low in cycle f-5. Flits already on their way therefore still leave in the first 4 cycles of a stall, and none leaves from the fifth cycle until 5 cycles after the stall ends. A stall delays flits and never drops them.
 
@@ -322,7 +322,7 @@ The AXI4-Lite port runs on ``reg_clk``. Every register is 32 bits wide at a word
 
 Each access is answered with OKAY, and with SLVERR at an offset that the table does not list, where a read returns 0 and a write changes nothing. The block accepts a write when both ``axi_awvalid`` and ``axi_wvalid`` are high, with ``axi_awready`` and ``axi_wready`` high together, and a read when ``axi_arvalid`` is high. It holds one write response and one read response at a time, and accepts no new write or read until the response has been taken.
 
-When a write and a read are accepted in the same ``reg_clk`` cycle, the read returns the value from before the write. A counter read returns the count at the ``reg_clk`` edge that accepts the read. Unaligned offsets are not listed, so they answer SLVERR. A write of 1 to ``STATUS.seq_error`` in the same cycle as a new drop leaves the bit set and ``ERROR_PAIR`` holding the new pair. A write of 1 to a ``STATUS`` bit clears it at the end of the first core cycle after the ``reg_clk`` edge that accepts the write (the core cycle in which ``reg_phase`` is high). That core cycle is the one that "the same cycle" means here: a drop or lost return in it or later leaves the bit set, and one in an earlier core cycle is cleared with it. A write of 1 to one bit of ``STATUS`` clears that bit alone, and needs ``axi_wstrb[0]``. From revision 1, a write of 1 to ``STATUS.credit_overflow`` in the same cycle as a new lost return leaves it set. Like ``seq_error``, ``credit_overflow`` is core-domain state.
+When a write and a read are accepted in the same ``reg_clk`` cycle, the read returns the value from before the write. A counter read returns the count at the ``reg_clk`` edge that accepts the read. Unaligned offsets are not listed, so they answer SLVERR. A write of 1 to ``STATUS.seq_error`` in the same cycle as a new drop leaves the bit set and ``ERROR_PAIR`` holding the new pair. A write of 1 to a ``STATUS`` bit clears it at the end of the first core cycle after the ``reg_clk`` edge that accepts the write (the core cycle in which ``reg_phase`` is high). That core cycle is the one that "the same cycle" means here: a drop or lost return that sets the bit at the end of that cycle or later leaves it set, and one that set it earlier is cleared with it. A write of 1 to one bit of ``STATUS`` clears that bit alone, and needs ``axi_wstrb[0]``. From revision 1, a write of 1 to ``STATUS.credit_overflow`` in the same cycle as a new lost return leaves it set. Like ``seq_error``, ``credit_overflow`` is core-domain state.
 
 Cases where two requests meet
 -----------------------------
@@ -400,7 +400,7 @@ Revisions
      - Change
    * - 0
      - 1.0 (block), 1.1 (dense derivative)
-     - first release, ``CONFIG`` 31:24 reads 0
+     - first release, ``CONFIG`` 31:24 reads 0; a context at 255 credits loses a return even when a flit of the return's cycle leaves, so its count falls to 254
    * - 1
      - 1.2 (ECO 1 on the block and on the dense derivative)
-     - ``STATUS.credit_overflow`` (bit 1), ``CONFIG`` 31:24 reads 1
+     - ``STATUS.credit_overflow`` (bit 1), ``CONFIG`` 31:24 reads 1, and a return at 255 that meets a flit of its cycle is kept, as the credit rule says

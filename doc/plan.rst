@@ -576,7 +576,9 @@ ECO 1 is the first functional change after release. It adds ``STATUS.credit_over
 Registers and cones
 ~~~~~~~~~~~~~~~~~~~
 
-The patch adds two registers and changes the fan-in of two. No port, register offset, clock or constraint changes.
+The patch adds 22 registers and changes the fan-in of 162. No port, register offset, clock or constraint changes.
+
+The released credit count takes a return (``credit_returned``, the port registered once) one cycle ahead of the flit that the credit rule pairs it with, because ``ctx_selected`` is the selection three cycles before the flit leaves. Below 255 the order makes no difference. At 255 the released count drops the return and then takes the flit, so it falls to 254 where the rule keeps 255. The ECO's testbench found this, and the patch fixes it, because the new status bit must flag exactly the returns that the rule loses. A return that finds 255 credits waits one cycle in ``credit_pending``, where it pays for a flit selected then, and is lost otherwise. ``ctx_credit_ok`` is unchanged, since a count of 255 already allows the next flit.
 
 .. list-table::
    :header-rows: 1
@@ -585,10 +587,18 @@ The patch adds two registers and changes the fan-in of two. No port, register of
      - Clock
      - Change
      - Fan-in
+   * - ``u_assigner.credits`` (20 x 8 bits)
+     - ``core_clk``
+     - the count keeps a pending return at 255
+     - the context's ``credits``, ``credit_returned``, ``ctx_selected`` and ``credit_pending``, ``cfg_init_credits``, the core reset
+   * - ``u_assigner.credit_pending`` (20 bits)
+     - ``core_clk``
+     - new, a return held for one cycle at 255
+     - the context's ``credits``, ``credit_returned``, ``ctx_selected`` and ``credit_pending``, the core reset
    * - ``u_counters.credit_overflow``
      - ``core_clk``
-     - new, set on a lost return, cleared by a core reset or its own clear
-     - the 20 contexts' ``credits`` (8 bits each), ``credit_returned`` and ``ctx_selected``, which are the terms of the credit count's own update; ``status_clear_overflow``, ``reg_phase``, the core reset
+     - new, set when a pending return meets no flit, cleared by a core reset or its own clear
+     - the 20 contexts' ``credit_pending`` and ``ctx_selected``, ``status_clear_overflow``, ``reg_phase``, the core reset
    * - ``u_regfile.status_clear_overflow``
      - ``reg_clk``
      - new, one-cycle clear for bit 1, decoded like ``status_clear`` for bit 0 (``axi_wstrb[0]`` and its data bit)
@@ -602,18 +612,18 @@ The patch adds two registers and changes the fan-in of two. No port, register of
      - ``CONFIG`` bit 24 reads 1
      - ``axi_araddr``, every register's bit 24
 
-``ctx_selected`` is the interleaver's ``sel_grant`` register, so the flag reads the same three terms (return, selection and a count of 255) that make the count drop the return.
+``ctx_selected`` is the interleaver's ``sel_grant`` register, so the flag reads the same terms that make the count drop the return. The loss is known in the cycle that selects the flits of the credit rule's cycle t, which is t-3, and the interface document gives the bit's timing from there.
 
-Synthesis maps the whole design at once, so a resynthesized netlist differs from the released one far from the change. Compared gate by gate, 6,881 register cones of the two netlists differ. The ECO stage therefore finds the changed registers in the elaborated RTL of both versions, bit by bit, where exactly these four differ, and takes their cones from the netlist synthesized from the patched RTL with the block's settings. The derivative was built from the block's synthesized netlist, so that one patched netlist serves both databases. Every other register keeps its released cone, which is the same function because its RTL is unchanged. Sign-off's equivalence check compares each final netlist with the patched netlist register by register.
+Synthesis maps the whole design at once, so a resynthesized netlist differs from the released one far from the change. Compared gate by gate, 6,881 register cones of the two netlists differ. The ECO stage therefore finds the changed registers in the elaborated RTL of both versions, bit by bit, where exactly these 184 differ, and takes their cones from the netlist synthesized from the patched RTL with the block's settings. The derivative was built from the block's synthesized netlist, so that one patched netlist serves both databases. Every other register keeps its released cone, which is the same function because its RTL is unchanged. Sign-off's equivalence check compares each final netlist with the patched netlist register by register.
 
 Size and placement
 ~~~~~~~~~~~~~~~~~~
 
-The four cones hold 257 gates in both databases, since both carry the same 20 contexts. The credit check is an AND of eight credit bits, the return and the inverted selection for each context, an OR tree over the contexts and the flop's set and clear, about seven gate levels in all. The two read-multiplexer cones are copied whole, with their address decode, because the released database's decode has been buffered and resized and has no matching nets. They replace the gates that only the old ``axi_rdata[1]`` and ``axi_rdata[24]`` cones read, which are removed: 20 in the block and 22 in the derivative, where repair had buffered those cones differently.
+The 184 cones hold 1,458 gates in both databases, since both carry the same 20 contexts. Most are the 20 credit counters, about 60 gates each for the increment, decrement, ceiling and reset of 8 bits. Each counter's cone is copied whole, because the released database's counter has been buffered and resized and has no matching nets. The same holds for the two read-multiplexer cones with their address decode. The loss flag is an AND of the pending return and the inverted selection for each context, an OR tree over the contexts and the flop's set and clear. The new cones replace the gates that only the old counters and read cones used, which are removed: 972 in the block and 973 in the derivative.
 
-The stage removes the released database's filler cells first. Each new cell starts at the mean position of the placed cells it connects to, gate by gate from the cone's edge inward, and is then legalized with every released cell locked, so the patch itself moves and resizes no released cell. If legalization fails, the stage stops. The credit check lands in the context assigner's area, about 125 um from the west edge, and the new flops between it and the register file at the west edge, so the longest new wire, from the OR tree to ``credit_overflow``, is about 90 um. About 3,000 released cells (3,400 in the derivative) lie within 1 um of a new cell. Their signal nets are routed again with the new ones, because a cell legalized beside a routed pin can take that pin's only access point. Their clock and scan enable nets keep their wires, so the released clock arrivals stand, and a pin that the router then finds without access has its nets freed by the routing loop.
+The stage removes the released database's filler cells first. Each new cell starts at the mean position of the placed cells it connects to, gate by gate from the cone's edge inward, and is then legalized with every released cell locked, so the patch itself moves and resizes no released cell. If legalization fails, the stage stops. The counters land in the context assigner's area beside their flops, and ``credit_overflow`` between it and the register file at the west edge. About 4,100 released cells (4,800 in the derivative) lie within 1 um of a new cell. Their signal nets are routed again with the new ones, because a cell legalized beside a routed pin can take that pin's only access point. Their clock and scan enable nets keep their wires, so the released clock arrivals stand, and a pin that the router then finds without access has its nets freed by the routing loop.
 
-The ECO repairs may resize and move cells as the released ECO stage does. About 200 nets gain a load (160 credit bits, 20 returns, 20 selections, ``reg_phase``, the read address and the register bits of the two read cones). Each gains one gate input, under 1 fF, which slows the credit loop by a few ps. The block's func setup slack at SS is 4.7 ps at release, so a few of those drivers may need a larger size. The estimates, which the ECO configurations allow twice over as their own goals, are the same for both databases:
+The ECO repairs may resize and move cells as the released ECO stage does. The credit bits, returns and selections drive new counter gates in place of the old ones, so their loads change little, but the new gates come at the synthesized sizes, without the repairs that the released counters had. The block's func setup slack at SS is 4.7 ps at release, so some of them may need a larger size. The estimates, which the ECO configurations allow twice over as their own goals, cover both databases:
 
 .. list-table::
    :header-rows: 1
@@ -622,34 +632,34 @@ The ECO repairs may resize and move cells as the released ECO stage does. About 
      - Estimate
      - Basis
    * - cells added
-     - 280
-     - 257 gates and 2 flops, and about 20 buffers from the repairs
+     - 1,500
+     - 1,458 gates and 22 flops, and some tens of buffers from the repairs
    * - cells removed
-     - 22
-     - the old read-multiplexer cones' own gates
+     - 975
+     - the old counters' and read cones' own gates
    * - cells resized
-     - 10
-     - drivers of nets that gained loads on the credit loop
+     - 20
+     - drivers on the credit loop and the new scan links
    * - cells moved
-     - 10
+     - 20
      - resized cells that the legalizer shifts
    * - nets routed again
-     - 4,500
-     - the new cells' nets (about 1,000), the neighbours' signal nets (about 3,000 in the block and 3,500 in the derivative) and some tens for the repairs
+     - 7,500
+     - the new cells' nets, the neighbours' signal nets (6,300 in the block and 7,200 in the derivative together) and some hundreds for the repairs
 
 Clock tree and scan
 ~~~~~~~~~~~~~~~~~~~
 
-No clock buffer is added or moved. Each new flop is connected to the nearest leaf net among those that clock its RTL neighbours, which are the registers of its own module on the same clock net of the synthesized netlist. A neighbour's leaf therefore has the same gating as the new flop's RTL clock: ungated ``core_clk`` for ``credit_overflow`` and ``reg_clk`` for ``status_clear_overflow``. One more flop on a leaf adds about 0.6 fF to a net that drives 8 to 20 pins, so the leaf's arrival moves by well under a picosecond. The project's clock report gives the arrivals and skew of the ECO databases themselves.
+No clock buffer is added or moved. Each new flop is connected to the nearest leaf net among those that clock its RTL neighbours, which are the registers of its own module on the same clock net of the synthesized netlist. A neighbour's leaf therefore has the same gating as the new flop's RTL clock: ungated ``core_clk`` for ``credit_pending`` and ``credit_overflow``, and ``reg_clk`` for ``status_clear_overflow``. One more flop on a leaf adds about 0.6 fF to a net that drives 8 to 20 pins, so the leaf's arrival moves by well under a picosecond. The project's clock report gives the arrivals and skew of the ECO databases themselves.
 
-Each new flop takes the scan enable of the nearest scan flop and goes into the chain of the nearest chain flop of its own clock domain, ahead of that flop, whose scan input it takes. The register-domain flop therefore joins the register segment ahead of the lockup latch, whichever way the chain runs, and the core flop a core segment. Both flops may land on one chain, which then grows by two cells. Because every flop output on a chain inverts, the cells after a new flop change polarity. The stage rewrites the chain list, and the hand-off rewrites ``scan_chain_cells.tsv`` from it. The ECO records give each chain's final length.
+Each new flop takes the scan enable of the nearest scan flop and goes into the chain of the nearest chain flop of its own clock domain, ahead of that flop, whose scan input it takes. The register-domain flop therefore joins the register segment ahead of the lockup latch, whichever way the chain runs, and the core flop a core segment. Several new flops may land on one chain, which then grows by as many cells. Because every flop output on a chain inverts, the cells after a new flop change polarity. The stage rewrites the chain list, and the hand-off rewrites ``scan_chain_cells.tsv`` from it. The ECO records give each chain's final length.
 
 Repairs and routing
 ~~~~~~~~~~~~~~~~~~~
 
 The patched database is routed globally (incrementally, with the touched nets' wires destroyed) and judged there, at SS in func, before detailed routing. It then goes through the released ECO passes (func at SS and FF, shift and capture at FF and SS, and func at SS again), each on parasitics extracted in a session of its own, and a last round of hold at FF in func, shift and capture, so that no pass that can speed a path up comes after the hold repairs. Each pass repairs slew, capacitance, setup (func) and hold where they miss, legalizes only new and resized cells, and routes again only the nets that touch them. The new scan links are short flop-to-flop paths and may need a hold buffer in shift at FF, as the released links did. Fill, extraction and the GDS follow as in the released flow.
 
-The credit check's longest path runs from a context's credit flops through about seven gate levels and up to 90 um of wire to ``credit_overflow``, well inside a core cycle at SS. ``credit_overflow`` reaches ``axi_rdata[1]`` as ``seq_error`` does, over a core-to-register path that is timed in full. The path from ``status_clear_overflow`` to ``credit_overflow`` runs from the register domain into the core domain like that from ``status_clear`` to ``seq_error``, and is repaired for hold in every mode at FF.
+The new counter paths are as short as the released ones, from the selection and return registers through the increment or decrement to the count, and the loss flag is an AND and an OR tree into ``credit_overflow``, both well inside a core cycle at SS. ``credit_overflow`` reaches ``axi_rdata[1]`` as ``seq_error`` does, over a core-to-register path that is timed in full. The path from ``status_clear_overflow`` to ``credit_overflow`` runs from the register domain into the core domain like that from ``status_clear`` to ``seq_error``, and is repaired for hold in every mode at FF.
 
 Frozen comparison
 ~~~~~~~~~~~~~~~~~

@@ -11,18 +11,55 @@ diff -ruN a/rtl/context_assigner.sv b/rtl/context_assigner.sv
  );
  
    localparam int LEAVES = 64;
-@@ -70,6 +71,16 @@
+@@ -34,6 +35,9 @@
+   } candidate_t;
+ 
+   logic [NUM_CTX-1:0]                  credit_returned;
++  logic [NUM_CTX-1:0]                  credit_spent;
++  logic [NUM_CTX-1:0]                  credit_held;
++  logic [NUM_CTX-1:0]                  credit_pending;
+   logic [NUM_CTX-1:0][CREDIT_BITS-1:0] credits;
+   logic [NUM_CTX-1:0][STALL_AGE_BITS-1:0] stall_age;
+   candidate_t [LEAVES-1:0]             leaf;
+@@ -55,21 +59,39 @@
+     ctx_stalled <= stall;
+   end
+ 
++  // Hold a return that meets a full count
++  // The count takes a return one cycle ahead of the flit of the same credit-rule cycle. A return
++  // that finds 255 credits therefore waits one cycle in credit_pending, where it pays for a flit
++  // selected then, and is lost otherwise.
++  always_comb begin
++    for (int ctx = 0; ctx < NUM_CTX; ctx++) begin
++      credit_spent[ctx] = ctx_selected[ctx] && !credit_pending[ctx];
++      credit_held[ctx] = credit_returned[ctx] && !credit_spent[ctx] && credits[ctx] == '1;
++    end
++  end
++
+   // Count credits
+   always_ff @(posedge clk) begin
+     for (int ctx = 0; ctx < NUM_CTX; ctx++) begin
+       if (core_rst) begin
+         credits[ctx] <= cfg_init_credits;
+-      end else if (credit_returned[ctx] && !ctx_selected[ctx]) begin
+-        if (credits[ctx] != '1) begin
++        credit_pending[ctx] <= 1'b0;
++      end else begin
++        credit_pending[ctx] <= credit_held[ctx];
++        if (credit_returned[ctx] && !credit_spent[ctx] && !credit_held[ctx]) begin
+           credits[ctx] <= credits[ctx] + 1'b1;
++        end else if (credit_spent[ctx] && !credit_returned[ctx]) begin
++          credits[ctx] <= credits[ctx] - 1'b1;
+         end
+-      end else if (ctx_selected[ctx] && !credit_returned[ctx]) begin
+-        credits[ctx] <= credits[ctx] - 1'b1;
+       end
      end
    end
  
-+  // Flag a return lost at the ceiling
-+  // A return with no flit of its context adds nothing to a count that already holds 255.
++  // Flag a held return that no flit took
 +  always_comb begin
-+    credit_lost = 1'b0;
-+    for (int ctx = 0; ctx < NUM_CTX; ctx++) begin
-+      credit_lost = credit_lost
-+                 || (credit_returned[ctx] && !ctx_selected[ctx] && credits[ctx] == '1);
-+    end
++    credit_lost = |(credit_pending & ~ctx_selected);
 +  end
 +
    // Credit for the next selection

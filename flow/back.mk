@@ -1,8 +1,17 @@
 # kirkbean_scm scan, clock tree, routing and GDS targets
 
-BACK_BUILD := $(VARIANT_ROOT)/flow_back
+# ECO
+# An ECO (ECO=eco1) builds from the variant's released final database in a folder of its own. Its patch
+# stage writes route.odb there, so the repair, fill and view stages below serve it unchanged.
+ECO ?=
+RELEASE_BACK_BUILD := $(VARIANT_ROOT)/flow_back
+ifeq ($(ECO),)
+BACK_BUILD := $(RELEASE_BACK_BUILD)
+else
+BACK_BUILD := $(VARIANT_ROOT)/$(ECO)/flow_back
+endif
 BACK_THREADS := $(FLOW_THREADS)
-BACK_OPENROAD := env KIRKBEAN_VARIANT=$(VARIANT) openroad -exit -no_init -threads $(BACK_THREADS)
+BACK_OPENROAD := env KIRKBEAN_VARIANT=$(VARIANT) BACK_DIR=$(BACK_BUILD) openroad -exit -no_init -threads $(BACK_THREADS)
 FINAL_ODB := $(BACK_BUILD)/6_final.odb
 FINAL_GDS := $(BACK_BUILD)/6_final.gds
 
@@ -34,6 +43,8 @@ $(BACK_BUILD)/$(1): $(BACK_BUILD)/$(2).hash
 	@grep -E "^(FLOW|\[ERROR)" $(FLOW_ROOT)/$(BACK_BUILD)/logs/$(2).log || true
 endef
 
+# The released stages up to routing, which an ECO starts after
+ifeq ($(ECO),)
 $(eval $(call back_stage,stitch.odb,stitch,flow/stitch.tcl))
 # The tree is repaired in func, then hold is repaired in shift and capture, and func is timed again
 # last, each pass in a session of its own because a session holds one mode.
@@ -49,6 +60,7 @@ $(BACK_BUILD)/cts.odb: $(BACK_BUILD)/cts.hash
 	  grep -E "^(FLOW|\[ERROR)" $(BACK_BUILD)/logs/cts_hold_$$mode.log || true; \
 	done
 $(eval $(call back_stage,route.odb,route,flow/route.tcl))
+endif
 # The ECO runs in each mode at each corner, one corner a session as sign-off times them, on
 # parasitics that a session of their own extracted. A pass that changed the database has it
 # extracted again for the next, and func at SS comes again last for the setup that hold buffers took.

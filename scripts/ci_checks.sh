@@ -74,6 +74,11 @@ run_step lock signoff lock
 run_pair function signoff_step "$OUT/function.txt" run "$CONFIG" --only lock,design,bench,coverage,mutants -j "$JOBS" --out build/signoff/ci_function -- \
   front make front
 run_step model_tests python3 -m pytest -q tests/test_model.py
+
+# ECO 1 on its patched copy of the RTL and testbench
+run_step eco1_source make eco1-source
+run_step eco1_function signoff_step "$OUT/eco1_function.txt" run signoff/kirkbean_scm_eco1.toml --only lock,design,bench \
+  -j "$JOBS" --out build/signoff/ci_eco1_function
 run_pair place make place -- \
   place_dense make VARIANT=dense place
 run_pair early signoff_step "$OUT/early.txt" run "$CONFIG" --early build/flow/placed.odb -j "$JOBS" --out build/signoff/ci_early -- \

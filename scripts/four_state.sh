@@ -3,14 +3,16 @@
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 
-usage="usage: scripts/four_state.sh [--self-test] [--out DIR] [NETLIST]"
+usage="usage: scripts/four_state.sh [--self-test] [--out DIR] [--bench FILE] [NETLIST]"
 netlist=$root/build/flow_back/6_final.v
 self_test=0
 out=
+bench=tb/fourstate/four_state_tb.sv
 while [ $# -gt 0 ]; do
   case $1 in
     --self-test) self_test=1 ;;
     --out) out=$2; shift ;;
+    --bench) bench=$2; shift ;;
     -h|--help) echo "$usage"; exit 0 ;;
     -*) echo "$usage"; echo "FOUR STATE FAIL: unknown option $1"; exit 2 ;;
     *) netlist=$1 ;;
@@ -76,7 +78,7 @@ run_sim() {
 
   log "compiling with Icarus ($contexts contexts)"
   if ! iverilog -g2012 -o "$folder/four_state.vvp" -s four_state_tb -P four_state_tb.CONTEXTS=$contexts \
-        -c "$folder/models/models.f" "$netlist" tb/fourstate/four_state_tb.sv > "$folder/compile.log" 2>&1; then
+        -c "$folder/models/models.f" "$netlist" "$bench" > "$folder/compile.log" 2>&1; then
     tail -n 20 "$folder/compile.log"
     log "ERROR compile failed, log in $folder/compile.log"
     return
@@ -100,7 +102,7 @@ run_sim() {
   fi
 }
 
-for file in "$netlist" tb/fourstate/four_state_tb.sv; do
+for file in "$netlist" "$bench"; do
   if [ ! -f "$file" ]; then
     log "ERROR $file not found"
     echo "FOUR STATE FAIL"

@@ -4,6 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 variant=block
+eco=
 odb=
 spef=
 out=
@@ -13,13 +14,14 @@ hold_options=()
 while [ $# -gt 0 ]; do
   case $1 in
     --variant) variant=$2; shift 2 ;;
+    --eco) eco=$2; shift 2 ;;
     --spef) spef=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     --placed) placed=$2; shift 2 ;;
     --hold-prefix) hold_options+=(--hold-prefix "$2"); shift 2 ;;
     --self-test) self_test=1; shift ;;
     -h|--help)
-      echo "usage: scripts/own_checks.sh [--variant block|dense] [--spef FILE|none] [--out DIR] [--placed ODB] [--hold-prefix PREFIX]... [--self-test] [ODB]"
+      echo "usage: scripts/own_checks.sh [--variant block|dense] [--eco eco1] [--spef FILE|none] [--out DIR] [--placed ODB] [--hold-prefix PREFIX]... [--self-test] [ODB]"
       exit 0 ;;
     -*) echo "own_checks: unknown option $1"; exit 2 ;;
     *) odb=$1; shift ;;
@@ -27,12 +29,14 @@ while [ $# -gt 0 ]; do
 done
 
 # Default paths of the variant
+# An ECO's database is judged against the outline of its variant's placement.
 root=build
 [ "$variant" = block ] || root=build/$variant
+placed=${placed:-$root/flow/placed.odb}
+[ -z "$eco" ] || root=$root/$eco
 odb=${odb:-$root/flow_back/6_final.odb}
 spef=${spef:-$root/flow_back/6_final.spef}
 out=${out:-$root/own}
-placed=${placed:-$root/flow/placed.odb}
 
 # 11 two-port macros with wclk and rclk, 4 single-port macros with clk
 SRAM_CLOCK_PINS=26

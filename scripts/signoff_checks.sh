@@ -7,9 +7,11 @@ OUT=build/signoff_checks
 # Threads of the block and of the dense derivative, built side by side on 15 cores
 JOBS=${JOBS:-8}
 DENSE_JOBS=${DENSE_JOBS:-7}
-# Extra flags for the block's and the derivative's sign-off runs, such as --record
+# Extra flags for the block's and the derivative's sign-off runs, and for those of their ECOs, such as --record
 SIGNOFF_FLAGS=${SIGNOFF_FLAGS:-}
 DENSE_SIGNOFF_FLAGS=${DENSE_SIGNOFF_FLAGS:-}
+ECO_SIGNOFF_FLAGS=${ECO_SIGNOFF_FLAGS:-}
+DENSE_ECO_SIGNOFF_FLAGS=${DENSE_ECO_SIGNOFF_FLAGS:-}
 mkdir -p "$OUT"
 passed=0
 failed=0
@@ -96,6 +98,33 @@ run_pair four_state bash scripts/four_state.sh build/flow_back/6_final.v -- \
 label="make signoff at commit $(git rev-parse --short HEAD)"
 run_pair handoff make handoff HANDOFF_RUN="$label" -- \
   handoff_dense make VARIANT=dense handoff HANDOFF_RUN="$label"
+
+# Build ECO 1 on both released databases
+run_pair build_eco1 make ECO=eco1 final views final-ir -- \
+  build_dense_eco1 make VARIANT=dense ECO=eco1 final views final-ir
+
+# Sign off both ECOs
+run_pair signoff_eco1 signoff_step signoff/kirkbean_scm_eco1.toml "$JOBS" "$OUT/signoff_eco1.log" $ECO_SIGNOFF_FLAGS -- \
+  signoff_dense_eco1 signoff_step signoff/kirkbean_scm_dense_eco1.toml "$DENSE_JOBS" "$OUT/signoff_dense_eco1.log" \
+  $DENSE_ECO_SIGNOFF_FLAGS
+
+# Own checks on both ECOs
+# The scan shift follows the chain lists that the ECO stage rewrote, and the four-state run takes the
+# patched four-state testbench.
+run_step own_checks_eco1 bash scripts/own_checks.sh --eco eco1
+run_step own_checks_dense_eco1 bash scripts/own_checks.sh --variant dense --eco eco1
+run_pair scan_shift_eco1 bash scripts/scan_shift.sh --out build/eco1/netsim/scan \
+  --chains build/eco1/flow_back/chains.txt build/eco1/flow_back/6_final.v -- \
+  scan_shift_dense_eco1 bash scripts/scan_shift.sh --out build/dense/eco1/netsim/scan \
+  --chains build/dense/eco1/flow_back/chains.txt build/dense/eco1/flow_back/6_final.v
+run_pair four_state_eco1 bash scripts/four_state.sh --out build/eco1/netsim/four_state \
+  --bench build/eco1/src/tb/fourstate/four_state_tb.sv build/eco1/flow_back/6_final.v -- \
+  four_state_dense_eco1 bash scripts/four_state.sh --out build/dense/eco1/netsim/four_state \
+  --bench build/eco1/src/tb/fourstate/four_state_tb.sv build/dense/eco1/flow_back/6_final.v
+
+# Hand off both ECOs
+run_pair handoff_eco1 make ECO=eco1 handoff HANDOFF_RUN="$label" -- \
+  handoff_dense_eco1 make VARIANT=dense ECO=eco1 handoff HANDOFF_RUN="$label"
 
 echo "signoff_checks: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
