@@ -103,6 +103,11 @@ run_pair handoff make handoff HANDOFF_RUN="$label" -- \
 run_pair build_eco1 make ECO=eco1 final views final-ir -- \
   build_dense_eco1 make VARIANT=dense ECO=eco1 final views final-ir
 
+# Check that the ECO configurations list what each ECO stage removed and added
+run_step eco1_except python3 scripts/eco_except.py --check build/eco1/flow_back/reports/eco1_cells.txt signoff/kirkbean_scm_eco1.toml
+run_step eco1_except_dense python3 scripts/eco_except.py --check build/dense/eco1/flow_back/reports/eco1_cells.txt \
+  signoff/kirkbean_scm_dense_eco1.toml
+
 # Sign off both ECOs
 run_pair signoff_eco1 signoff_step signoff/kirkbean_scm_eco1.toml "$JOBS" "$OUT/signoff_eco1.log" $ECO_SIGNOFF_FLAGS -- \
   signoff_dense_eco1 signoff_step signoff/kirkbean_scm_dense_eco1.toml "$DENSE_JOBS" "$OUT/signoff_dense_eco1.log" \
