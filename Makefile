@@ -3,6 +3,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 JOBS ?= 8
+# all, or eco for the ECO steps alone
+SIGNOFF_PART ?= all
 
 help:
 	@echo "targets: test bench model synth place signoff views handoff clean"
@@ -35,6 +37,7 @@ signoff-early: place
 
 signoff:
 	JOBS=$(JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" DENSE_SIGNOFF_FLAGS="$(DENSE_SIGNOFF_FLAGS)" \
-	  ECO_SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" DENSE_ECO_SIGNOFF_FLAGS="$(DENSE_ECO_SIGNOFF_FLAGS)" bash scripts/signoff_checks.sh
+	  ECO_SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" DENSE_ECO_SIGNOFF_FLAGS="$(DENSE_ECO_SIGNOFF_FLAGS)" PART=$(SIGNOFF_PART) \
+	  bash scripts/signoff_checks.sh
 
 .PHONY: help test bench model model-test signoff signoff-early

@@ -67,7 +67,14 @@ proc edge_net {edge} {
       return $net
     }
     port {
-      return [[$block findBTerm [dict get $edge name]] getNet]
+      # Read an input behind its port buffer, as the released logic does
+      set net [[$block findBTerm [dict get $edge name]] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          return [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+      error "eco1: input [dict get $edge name] has no port buffer"
     }
     macro {
       set inst [$block findInst [db_name [dict get $edge name]]]

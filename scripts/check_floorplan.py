@@ -255,12 +255,12 @@ class Netlist:
             nets = [self.pins[name][pin] for pin in ("Q", "QN") if pin in self.pins[name]]
 
 
-def check_chains(check, netlist):
+def check_chains(check, netlist, spread=1):
     chains = [netlist.chain(index) for index in range(CHAIN_COUNT)]
     for index, (cells, end) in enumerate(chains):
         check.expect(end == f"scan_out[{index}]", f"chain {index} from scan_in[{index}] to {end}, {len(cells)} cells")
     lengths = [len(cells) for cells, _ in chains]
-    check.expect(max(lengths) - min(lengths) <= 1, f"chain lengths {min(lengths)} to {max(lengths)} (within 1)")
+    check.expect(max(lengths) - min(lengths) <= spread, f"chain lengths {min(lengths)} to {max(lengths)} (within {spread})")
 
     # Coverage
     flops = {inst for inst, master in netlist.master.items() if master.startswith("SDF")}
@@ -335,6 +335,8 @@ def main():
     parser.add_argument("--variant", default="block", help="block, or a variant with its own settings file and build folder")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--floorplan", help="floorplan report (default: the variant's)")
+    parser.add_argument("--chain-spread", type=int, default=1,
+                        help="largest difference of chain lengths; an ECO that adds flops to the nearest chains allows more")
     parser.add_argument("--placed", help="placed database whose outline a stitched one keeps (default: the variant's)")
     arguments = parser.parse_args()
     flow_dir = "build/flow" if arguments.variant == "block" else f"build/{arguments.variant}/flow"
@@ -511,7 +513,7 @@ def main():
     check.expect(not plain and scan, f"{len(scan)} scan flops, {len(plain)} plain flops")
     check.expect(not unenabled, f"scan enable on every scan flop ({len(unenabled)} without)")
     if stitched:
-        check_chains(check, netlist)
+        check_chains(check, netlist, args.chain_spread)
         check_outline(check, arguments.placed, die, core, dbu)
     else:
         print("note chains are not stitched yet, so chain count and balance are not checked")

@@ -38,6 +38,19 @@ odb=${odb:-$root/flow_back/6_final.odb}
 spef=${spef:-$root/flow_back/6_final.spef}
 out=${out:-$root/own}
 
+# Chain balance
+# An ECO puts each new flop on the nearest chain, so its chains may differ by the number of flops it added.
+spread=1
+if [ -n "$eco" ]; then
+  cells=$root/flow_back/reports/${eco}_cells.txt
+  if [ ! -f "$cells" ]; then
+    echo "own_checks: ECO cell report $cells missing"
+    exit 1
+  fi
+  spread=$((1 + $(grep -c '^added .* SDFH' "$cells")))
+  echo "own_checks: chains may differ by $spread after the ECO's new flops"
+fi
+
 # 11 two-port macros with wclk and rclk, 4 single-port macros with clk
 SRAM_CLOCK_PINS=26
 
@@ -96,7 +109,7 @@ run_all() {
   rm -f "$out/clock_report.txt" "$out/cell_report.txt"
   run_check clocks "$out/clocks.log" python3 scripts/check_clocks.py "$odb" --spef "$spef" --out "$out"
   run_check cells "$out/cells.log" python3 scripts/check_cells.py "$odb" "${hold_options[@]}" --out "$out"
-  run_check floorplan "$out/floorplan.log" python3 scripts/check_floorplan.py --variant "$variant" "$odb" --placed "$placed"
+  run_check floorplan "$out/floorplan.log" python3 scripts/check_floorplan.py --variant "$variant" "$odb" --placed "$placed" --chain-spread "$spread"
 
   # Report sections
   echo "own_checks: report sections"
@@ -288,7 +301,7 @@ check_fault() {
   case $check in
     clocks) python3 scripts/check_clocks.py "$copy" --spef none --corners SS --out "$test_dir/$fault" > "$log" 2>&1 ;;
     cells) python3 scripts/check_cells.py "$copy" "${hold_options[@]}" --out "$test_dir/$fault" > "$log" 2>&1 ;;
-    floorplan) python3 scripts/check_floorplan.py --variant "$variant" "$copy" --placed "$placed" > "$log" 2>&1 ;;
+    floorplan) python3 scripts/check_floorplan.py --variant "$variant" "$copy" --placed "$placed" --chain-spread "$spread" > "$log" 2>&1 ;;
   esac
   local status=$?
   local caught

@@ -3,9 +3,10 @@
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 
-usage="usage: scripts/scan_shift.sh [--self-test] [--out DIR] [--chains FILE] [NETLIST]"
+usage="usage: scripts/scan_shift.sh [--self-test] [--out DIR] [--chains FILE] [--chain-spread N] [NETLIST]"
 netlist=$root/build/flow_back/6_final.v
 chains=$root/build/flow_back/chains.txt
+spread=1
 self_test=0
 out=
 while [ $# -gt 0 ]; do
@@ -13,6 +14,7 @@ while [ $# -gt 0 ]; do
     --self-test) self_test=1 ;;
     --out) out=$2; shift ;;
     --chains) chains=$2; shift ;;
+    --chain-spread) spread=$2; shift ;;
     -h|--help) echo "$usage"; exit 0 ;;
     -*) echo "$usage"; echo "SCAN SHIFT FAIL: unknown option $1"; exit 2 ;;
     *) netlist=$1 ;;
@@ -39,7 +41,7 @@ import sys
 sys.path.insert(0, "scripts")
 import netlist_models
 
-netlist_path, model_list, chain_path, header_path = sys.argv[1:5]
+netlist_path, model_list, chain_path, header_path, spread = sys.argv[1:5] + [int(sys.argv[5])]
 errors = []
 
 
@@ -140,8 +142,8 @@ for instance in missing[:10]:
 if missing:
     error(f"{len(missing)} flops or latches are in no chain")
 lengths = [len(chains[chain]) for chain in sorted(chains)]
-if lengths and max(lengths) - min(lengths) > 1:
-    error(f"chain lengths {lengths} differ by more than 1")
+if lengths and max(lengths) - min(lengths) > spread:
+    error(f"chain lengths {lengths} differ by more than {spread}")
 
 with open(header_path, "w") as handle:
     for chain in sorted(depths):
@@ -188,7 +190,7 @@ run_shift() {
   fi
 
   log "checking $chains against the netlist"
-  check_chains "$netlist" "$folder/models/models.f" "$chains" "$folder/chains.svh"
+  check_chains "$netlist" "$folder/models/models.f" "$chains" "$folder/chains.svh" "$spread"
   chain_status=$?
 
   local contexts

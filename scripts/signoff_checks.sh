@@ -12,6 +12,8 @@ SIGNOFF_FLAGS=${SIGNOFF_FLAGS:-}
 DENSE_SIGNOFF_FLAGS=${DENSE_SIGNOFF_FLAGS:-}
 ECO_SIGNOFF_FLAGS=${ECO_SIGNOFF_FLAGS:-}
 DENSE_ECO_SIGNOFF_FLAGS=${DENSE_ECO_SIGNOFF_FLAGS:-}
+# Steps to run: all, or eco for the ECO steps alone on released databases that are already signed off
+PART=${PART:-all}
 mkdir -p "$OUT"
 passed=0
 failed=0
@@ -76,28 +78,30 @@ signoff_step() {
   tail -n 1 "$log" | grep -q "^SIGNOFF PASS"
 }
 
-# Build the shared netlist, then both layouts
-run_step front make front python-env
-run_pair build make final views final-ir -- \
-  build_dense make VARIANT=dense final views final-ir
-
-# Sign off both
-run_pair signoff signoff_step signoff/kirkbean_scm.toml "$JOBS" "$OUT/signoff.log" $SIGNOFF_FLAGS -- \
-  signoff_dense signoff_step signoff/kirkbean_scm_dense.toml "$DENSE_JOBS" "$OUT/signoff_dense.log" $DENSE_SIGNOFF_FLAGS
-
-# Own checks on both
-run_step own_checks bash scripts/own_checks.sh
-run_step own_checks_dense bash scripts/own_checks.sh --variant dense
-run_pair scan_shift bash scripts/scan_shift.sh --chains build/flow_back/chains.txt build/flow_back/6_final.v -- \
-  scan_shift_dense bash scripts/scan_shift.sh --out build/dense/netsim/scan \
-  --chains build/dense/flow_back/chains.txt build/dense/flow_back/6_final.v
-run_pair four_state bash scripts/four_state.sh build/flow_back/6_final.v -- \
-  four_state_dense bash scripts/four_state.sh --out build/dense/netsim/four_state build/dense/flow_back/6_final.v
-
-# Hand off both
 label="make signoff at commit $(git rev-parse --short HEAD)"
-run_pair handoff make handoff HANDOFF_RUN="$label" -- \
-  handoff_dense make VARIANT=dense handoff HANDOFF_RUN="$label"
+if [ "$PART" = all ]; then
+  # Build the shared netlist, then both layouts
+  run_step front make front python-env
+  run_pair build make final views final-ir -- \
+    build_dense make VARIANT=dense final views final-ir
+
+  # Sign off both
+  run_pair signoff signoff_step signoff/kirkbean_scm.toml "$JOBS" "$OUT/signoff.log" $SIGNOFF_FLAGS -- \
+    signoff_dense signoff_step signoff/kirkbean_scm_dense.toml "$DENSE_JOBS" "$OUT/signoff_dense.log" $DENSE_SIGNOFF_FLAGS
+
+  # Own checks on both
+  run_step own_checks bash scripts/own_checks.sh
+  run_step own_checks_dense bash scripts/own_checks.sh --variant dense
+  run_pair scan_shift bash scripts/scan_shift.sh --chains build/flow_back/chains.txt build/flow_back/6_final.v -- \
+    scan_shift_dense bash scripts/scan_shift.sh --out build/dense/netsim/scan \
+    --chains build/dense/flow_back/chains.txt build/dense/flow_back/6_final.v
+  run_pair four_state bash scripts/four_state.sh build/flow_back/6_final.v -- \
+    four_state_dense bash scripts/four_state.sh --out build/dense/netsim/four_state build/dense/flow_back/6_final.v
+
+  # Hand off both
+  run_pair handoff make handoff HANDOFF_RUN="$label" -- \
+    handoff_dense make VARIANT=dense handoff HANDOFF_RUN="$label"
+fi
 
 # Build ECO 1 on both released databases
 run_pair build_eco1 make ECO=eco1 final views final-ir -- \
@@ -118,9 +122,10 @@ run_pair signoff_eco1 signoff_step signoff/kirkbean_scm_eco1.toml "$JOBS" "$OUT/
 # patched four-state testbench.
 run_step own_checks_eco1 bash scripts/own_checks.sh --eco eco1
 run_step own_checks_dense_eco1 bash scripts/own_checks.sh --variant dense --eco eco1
-run_pair scan_shift_eco1 bash scripts/scan_shift.sh --out build/eco1/netsim/scan \
+eco_spread=$((1 + $(grep -c '^added .* SDFH' build/eco1/flow_back/reports/eco1_cells.txt)))
+run_pair scan_shift_eco1 bash scripts/scan_shift.sh --out build/eco1/netsim/scan --chain-spread "$eco_spread" \
   --chains build/eco1/flow_back/chains.txt build/eco1/flow_back/6_final.v -- \
-  scan_shift_dense_eco1 bash scripts/scan_shift.sh --out build/dense/eco1/netsim/scan \
+  scan_shift_dense_eco1 bash scripts/scan_shift.sh --out build/dense/eco1/netsim/scan --chain-spread "$eco_spread" \
   --chains build/dense/eco1/flow_back/chains.txt build/dense/eco1/flow_back/6_final.v
 run_pair four_state_eco1 bash scripts/four_state.sh --out build/eco1/netsim/four_state \
   --bench build/eco1/src/tb/fourstate/four_state_tb.sv build/eco1/flow_back/6_final.v -- \
