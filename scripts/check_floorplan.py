@@ -513,7 +513,7 @@ def main():
     check.expect(not plain and scan, f"{len(scan)} scan flops, {len(plain)} plain flops")
     check.expect(not unenabled, f"scan enable on every scan flop ({len(unenabled)} without)")
     if stitched:
-        check_chains(check, netlist, args.chain_spread)
+        check_chains(check, netlist, arguments.chain_spread)
         check_outline(check, arguments.placed, die, core, dbu)
     else:
         print("note chains are not stitched yet, so chain count and balance are not checked")
