@@ -15,6 +15,7 @@ include flow/eco1.mk
 SIGNOFF_NAME := $(if $(filter block,$(VARIANT)),kirkbean_scm,kirkbean_scm_$(VARIANT))$(if $(ECO),_$(ECO))
 ifneq ($(ECO),)
 HANDOFF_OUT ?= $(VARIANT_ROOT)/$(ECO)/handoff
+HANDOFF_CHAIN_SPREAD ?= $(shell echo $$((1 + $$(grep -c '^added .* SDFH' $(BACK_BUILD)/reports/$(ECO)_cells.txt 2>/dev/null))))
 endif
 CONFIG := signoff/$(SIGNOFF_NAME).toml
 include flow/handoff.mk

@@ -9,6 +9,8 @@ HANDOFF_RUN ?=
 HANDOFF_OUTLINE_block := 300.186 74.520
 HANDOFF_OUTLINE_dense := 274.860 69.120
 HANDOFF_OUTLINE ?= $(HANDOFF_OUTLINE_$(VARIANT))
+# Largest difference of chain lengths, which an ECO raises by the flops that it added to the nearest chains
+HANDOFF_CHAIN_SPREAD ?= 1
 # Four sessions of one thread each, since reading the database and parasitics runs on one thread
 HANDOFF_JOBS ?= 4
 HANDOFF_THREADS ?= 1
@@ -144,6 +146,7 @@ $(HANDOFF_REPORTS)/timing_summary.rpt: $(HANDOFF_SESSIONS) scripts/handoff_repor
 $(HANDOFF_OUT)/scan_chains.rpt: $(HANDOFF_SRC)/6_final.v $(HANDOFF_SRC)/chains.txt $(HANDOFF_LOGS)/timing_func_SS.log scripts/handoff_chains.py
 	@echo "handoff: scan chains, log in $(HANDOFF_LOGS)/chains.log"
 	@python3 scripts/handoff_chains.py $< $(HANDOFF_SRC)/chains.txt $(HANDOFF_LOGS)/timing_func_SS.log --out $(HANDOFF_OUT) \
+	  --chain-spread $(HANDOFF_CHAIN_SPREAD) \
 	  > $(HANDOFF_LOGS)/chains.log 2>&1 || { rm -f $@; grep -E "^FAIL" $(HANDOFF_LOGS)/chains.log; exit 1; }
 	@grep PASS $(HANDOFF_LOGS)/chains.log
 

@@ -115,7 +115,7 @@ def table(header, rows):
     return "\n".join(lines)
 
 
-def describe(netlist, order_file, clock_file, out):
+def describe(netlist, order_file, clock_file, out, spread=1):
     failures = []
     instances, drivers = read_netlist(netlist)
     order = read_order(order_file)
@@ -170,8 +170,8 @@ def describe(netlist, order_file, clock_file, out):
     if len(segments) != 1:
         failures.append(f"{len(segments)} chains carry a register-domain segment, not 1")
     lengths = sorted({row[3] for row in summary})
-    if lengths and lengths[-1] - lengths[0] > 1:
-        failures.append(f"chain lengths {lengths} are not balanced")
+    if lengths and lengths[-1] - lengths[0] > spread:
+        failures.append(f"chain lengths {lengths} differ by more than {spread}")
 
     # Write the description
     out.mkdir(parents=True, exist_ok=True)
@@ -255,6 +255,8 @@ def main():
     parser.add_argument("clocks", type=pathlib.Path, help="register clocks from the functional timing session")
     parser.add_argument("--out", type=pathlib.Path, required=True)
     parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--chain-spread", type=int, default=1,
+                        help="largest difference of chain lengths; an ECO that adds flops to the nearest chains allows more")
     arguments = parser.parse_args()
     for path in (arguments.netlist, arguments.order, arguments.clocks):
         if not path.is_file():
@@ -262,7 +264,7 @@ def main():
             return 1
     if arguments.self_test:
         return self_test(arguments.netlist, arguments.order, arguments.clocks, arguments.out)
-    return describe(arguments.netlist, arguments.order, arguments.clocks, arguments.out)
+    return describe(arguments.netlist, arguments.order, arguments.clocks, arguments.out, arguments.chain_spread)
 
 
 if __name__ == "__main__":
