@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-These notes are for you if you place kirkbean_scm in the NIC. The dense derivative of release 1.1 has a section of its own at the end. The block is a hard macro of 300.186 by 74.520 um that sits between the host queue block on its north edge and the transport engine on its south edge, with its clock, resets, AXI4-Lite port and scan on the short west edge, where the NIC's clock spine ends. The NIC carries one instance per 400G port, and the two-port product carries two. Every instance uses the same views.
+These notes are for you if you place kirkbean_scm in the NIC. The dense derivative of release 1.1 and ECO 1 of release 1.2 have sections of their own at the end. The block is a hard macro of 300.186 by 74.520 um that sits between the host queue block on its north edge and the transport engine on its south edge, with its clock, resets, AXI4-Lite port and scan on the short west edge, where the NIC's clock spine ends. The NIC carries one instance per 400G port, and the two-port product carries two. Every instance uses the same views.
 
 Every figure below comes from the final database of run ``signoff_3`` (``make signoff`` at commit b5e5aa0, ``SIGNOFF PASS``), which is release 1.0, unless another run is named.
 
@@ -332,6 +332,118 @@ The shorter strip brings the latest ``core_clk`` arrival 20 ps earlier than in t
 The derivative's own analysis, with the same bump rows and 35 um pitch, gives a worst static drop of 2.20% on VDD and 2.07% on VSS at TT, both at the east end, against 2.05% and 1.95% in the block. Sign-off, fed over every M9 pin shape, reads 1.71%. The derivative has 8 VDD and 8 VSS bump columns, one VDD column fewer than the block, and the last VSS pad lies partly off its east edge. About 0.8% of the 3% is left for the product's own grid.
 
 In the two-port product the two instances of the derivative are placed as the block's would be (Two instances), side by side along the strip, each between its own host queue block and transport engine. Two R0 instances take 549.7 um of length against 600.4 um for two blocks, and 37,997 um2 against 44,740 um2, plus the room for each spine end.
+
+ECO 1
+-----
+
+Release 1.2 is ECO 1 on both layouts: ``kirkbean_scm_eco1`` on the block and ``kirkbean_scm_dense_eco1`` on the derivative, made on the routed databases of releases 1.0 and 1.1. ``make handoff ECO=eco1`` (and ``VARIANT=dense ECO=eco1``) writes its views into ``build/eco1/handoff/`` and ``build/dense/eco1/handoff/`` under the same file names. Every figure in this section comes from run ``signoff_7`` (the ECO steps of ``make signoff`` at commit 011a9ad, ``SIGNOFF PASS`` for both), unless another run is named.
+
+What changes for software is in the interface document under Registers and Revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Revision 0 (1.0, 1.1)
+     - Revision 1 (1.2)
+   * - ``CONFIG`` 31:24 (``revision``)
+     - reads 0
+     - reads 1
+   * - ``STATUS`` bit 1 (``credit_overflow``)
+     - reads 0, ignores writes
+     - RW1C, set by a credit return lost at the 255 ceiling
+   * - credit count at 255
+     - drops a return that meets a flit of its credit-rule cycle, so the count falls to 254
+     - keeps it, as the credit rule says
+
+Software tells the revisions apart by reading ``CONFIG`` and taking bits 31:24. It should read ``STATUS`` bit 1 only where the revision is 1 or more. A write of 1 to bit 1 clears it, and writes of 1 to bit 0 clear ``seq_error`` alone, as before. ``credit_overflow`` set means that the transport engine returned more credits than it was given, so you should treat it like a credit protocol error of that engine and reset the message path with ``rst_core_n``.
+
+No port, pin, register offset, clock, reset, constraint or supply changes. Sign-off's frozen comparison of each ECO database with its release kept the ports, the pin shapes and their order on every edge, the outline and the placement of every released cell that the ECO did not remove, and found the clock tree's buffers and nets unchanged apart from the 22 new flops on existing leaves. The abstract of each ECO equals that of its release, so a floorplan built for 1.0 or 1.1 takes 1.2 unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against 1.0 and 1.1
+   * - ``kirkbean_scm.lef``
+     - the same, apart from the header line that names its source
+   * - ``kirkbean_scm.gds``, ``kirkbean_scm.def``, ``kirkbean_scm.v``, ``kirkbean_scm.spef``
+     - new: 1,480 cells added and about 970 removed inside the context assigner and register file, and their wires
+   * - ``kirkbean_scm_slow.lib``, ``kirkbean_scm_fast.lib``
+     - new, with the same pins and arcs; the delays are those of the ECO database
+   * - ``kirkbean_scm_func.sdc``, ``kirkbean_scm_shift.sdc``, ``kirkbean_scm_capture.sdc``
+     - new, from the same constraints on the ECO netlist
+   * - ``scan_chains.rpt``, ``scan_chain_cells.tsv``
+     - new: 22 more scan flops, so some chains are longer and the cells after each new flop change polarity
+   * - ``reports/``, ``ir/``
+     - new
+
+Timing and clocks change little. ``clk`` keeps its pin and load, and the figures the top level needs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Block 1.0
+     - Block 1.2
+     - Derivative 1.1
+     - Derivative 1.2
+   * - setup slack at SS, func
+     - +4.7 ps
+     - +5.1 ps
+     - +17.8 ps
+     - +12.5 ps
+   * - hold slack at FF, every mode
+     - +0.6 ps
+     - +2.8 ps
+     - +0.6 ps
+     - +0.8 ps
+   * - ``core_clk`` insertion at SS / FF
+     - 283.4 / 191.0 ps
+     - 283.9 / 191.5 ps
+     - 263.0 / 177.9 ps
+     - 263.0 / 178.6 ps
+   * - ``core_clk`` skew at SS
+     - 50.9 ps
+     - 49.4 ps
+     - 36.6 ps
+     - 36.6 ps
+   * - IR drop, sign-off
+     - 1.81%
+     - 1.81%
+     - 1.71%
+     - 1.71%
+   * - power
+     - 126.3 mW
+     - 126.4 mW
+     - 126.2 mW
+     - 126.3 mW
+
+The 22 new flops join the chains of the nearest chain flop of their own clock domain. A test program written for 1.0 or 1.1 must be regenerated from the new ``scan_chain_cells.tsv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan flops, 1.0 and 1.1
+     - Block 1.2
+     - Derivative 1.2
+   * - 0 to 4
+     - 1,068 each
+     - 1,068 each
+     - 1,068 each
+   * - 5, with the register segment and the lockup latch
+     - 1,067
+     - 1,075
+     - 1,072
+   * - 6
+     - 1,068
+     - 1,082
+     - 1,079
+   * - 7
+     - 1,067
+     - 1,067
+     - 1,073
 
 What rests on estimates
 -----------------------

@@ -661,10 +661,20 @@ The patched database is routed globally (incrementally, with the touched nets' w
 
 The new counter paths are as short as the released ones, from the selection and return registers through the increment or decrement to the count, and the loss flag is an AND and an OR tree into ``credit_overflow``, both well inside a core cycle at SS. ``credit_overflow`` reaches ``axi_rdata[1]`` as ``seq_error`` does, over a core-to-register path that is timed in full. The path from ``status_clear_overflow`` to ``credit_overflow`` runs from the register domain into the core domain like that from ``status_clear`` to ``seq_error``, and is repaired for hold in every mode at FF.
 
+Verification
+~~~~~~~~~~~~
+
+The patched testbench keeps the eleven released runs, with the expected ``CONFIG`` value and the bench's model of ``STATUS`` changed for revision 1, and adds a twelfth, ``credit_overflow``. It brings contexts to 255 credits through ``INIT_CREDITS`` and returns, and checks a loss on one and on several contexts in one cycle, a context at exactly 255 that loses nothing, a return swept across a flit of its cycle at 255, the write-one-to-clear rules for each bit and both, a loss swept over the core cycles around a clear, each reset alone in traffic and both together with a ``STATUS`` read in the first cycle that the port accepts, and the revision field. The four-state testbench reads the new ``CONFIG`` value and requires ``STATUS`` bit 1 known after reset. Mutants are drawn from the patched RTL in the ECO configurations.
+
 Frozen comparison
 ~~~~~~~~~~~~~~~~~
 
 Sign-off compares each ECO database with its released final database and keeps ports, pin shapes and order, the outline, the placement of every released cell and the clock tree. The cells that the ECO removes, resizes or moves are listed as exceptions, each with its reason. Routing, fill, parasitics and timing are not frozen: the nets routed again are counted as a figure, and timing is signed off afresh.
+
+Results
+~~~~~~~
+
+Run ``signoff_7`` signed off both ECO databases, built at commit 011a9ad. The block's ECO added 1,484 cells, removed 972 and routed 6,237 nets again, with no released cell moved or resized, and met setup at SS by 5.1 ps and hold at FF by 2.8 ps. The derivative's added 1,480, removed 973 and routed 6,915 nets again, and met them by 12.5 ps and 0.8 ps. Every figure is within its goal, the clock insertion and skew moved by under 2 ps, and the IR drop is unchanged (``runs/eco1_block.rst``, ``runs/eco1_dense.rst``).
 
 Verification
 ------------

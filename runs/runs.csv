@@ -36,3 +36,7 @@ dense_1,2026-12-25,stopped,eco,-12.8,-143.6,17.6,0,0,6952.4,54588,dense derivati
 signoff_4,2026-12-25,failed,handoff,17.8,0.0,0.6,0,0,7409.4,54598,make signoff at 9c41566 with both configurations: SIGNOFF PASS for the block (29 passed) and the derivative (28 passed; figures recorded); own checks scan shift and four state passed on both; the block hand-off step failed on a stamp race between the two makes; figures are the derivative's
 signoff_5,2026-12-25,passed,signoff,17.8,0.0,0.6,0,0,7409.4,54598,make signoff at ab464f7 with both configurations: SIGNOFF PASS for the block and the derivative (29 passed each; lock and record included); own checks scan shift four state and hand-off passed on both; 13 steps passed; figures are the derivative's and the block's equal signoff_3
 release_1_1,2026-12-25,passed,signoff,17.8,0.0,0.6,0,0,7409.4,54598,signoff run signoff/kirkbean_scm_dense.toml --release on the signoff_5 database: SIGNOFF PASS with 29 checks passed and nothing open; make handoff-self-test VARIANT=dense 6 passed
+signoff_6,2026-12-25,failed,signoff,4.7,0.0,0.6,0,0,7423.5,54725,make signoff at c88a23f: SIGNOFF PASS for both releases with figures equal to signoff_5; both ECO 1 configurations failed on port_buffers alone (copied cones read 25 AXI inputs ahead of their port buffers) and the own chain checks on the ECO chain spread; stopped at the ECO hand-off; figures are the block's
+eco1_block,2026-12-25,passed,eco,5.1,0.0,2.8,0,0,7471.4,55237,ECO 1 on the block's released database with the stage of 011a9ad: 1458 gates and 22 flops added and 972 gates removed; detailed route clean in one attempt; one repair pass (hold at FF); 54 minutes
+eco1_dense,2026-12-25,passed,eco,12.5,0.0,0.8,0,0,7456.6,55105,ECO 1 on the derivative's released database with the stage of 011a9ad: 1458 gates and 22 flops added and 973 removed; detailed route clean at the second attempt after DRT-1231 (restarted by hand); no repair pass changed it
+signoff_7,2026-12-26,passed,signoff,5.1,0.0,2.8,0,0,7471.4,55237,ECO steps of make signoff at 011a9ad: SIGNOFF PASS for kirkbean_scm_eco1 and kirkbean_scm_dense_eco1 (29 passed each; figures recorded); own checks scan shift and four state passed on both; hand-off rerun after the chain report fix; figures are the block ECO's
