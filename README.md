@@ -65,7 +65,7 @@ Closed:
 - The flow from synthesis to GDS for the block and, with `VARIANT=dense`, for the derivative: scan stitching in 8 chains with a buffered scan enable tree, an SLVT clock tree built as the plan draws it, hold repaired in func, shift and capture after the tree, routing on M1 to M7 with no violation, a scripted ECO on the routed database in every mode at SS and FF, fill, GDS, DEF and the hand-off views (`make handoff`).
 - Sign-off: `SIGNOFF PASS` for both configurations in `signoff_5`, with `signoff/pending` empty and both sets of figures within 2% of `runs/signoff.csv`, where `signoff_4` recorded the derivative's.
 - The project's own checks (clock report, SLVT share, hold buffers, floorplan, chains and outline, scan shift through every chain, four-state simulation) passed on both in the same run.
-- ECO 1 on both: patched copy with twelve bench runs (the new `credit_overflow` run among them), mutants of the patched RTL (the same single survivor), the ECO stage (`flow/eco1.tcl`), `SIGNOFF PASS` for both ECO configurations in `signoff_7`, own checks, scan shift and four-state simulation on both. `signoff_6` showed the released databases and figures unchanged. A changed patch reran the ECO stages alone: when `eco/eco1_rtl.patch` gained the credit count fix, make reran the source copy, the ECO synthesis and the ECO stages of both layouts, and the released stages' make ran nothing (their final databases kept SHA-256 fce42cf6 and 5fd206b6).
+- ECO 1 on both: patched copy with twelve bench runs (the new `credit_overflow` run among them), mutants of the patched RTL (the same single survivor), the ECO stage (`flow/eco1.tcl`), `SIGNOFF PASS` for both ECO configurations in `signoff_7`, own checks, scan shift and four-state simulation on both. `signoff_6` showed the released databases and figures unchanged. A changed patch reran the ECO stages alone: when `eco/eco1_rtl.patch` gained the credit count fix, make reran the source copy, the ECO synthesis and the ECO stages of both layouts, and the released stages' make ran nothing (their final databases kept SHA-256 fce42cf6 and 5fd206b6). With nothing changed, `make final views final-ir ECO=eco1` (and with `VARIANT=dense`) reran nothing and printed nothing, in 17 and 15 seconds.
 
 Open:
 - `make signoff` has not run as one command with ECO 1 from an empty `build/`. The released steps ran in `signoff_6` and the ECO steps in `signoff_7` with the ECO stage fix of commit 011a9ad, each with the commands that `scripts/signoff_checks.sh` runs, and the derivative's ECO route was restarted by hand at its second attempt (`runs/eco1_dense.rst`).
