@@ -291,7 +291,7 @@ optimize_mirroring
 check_placement
 estimate_parasitics -placement
 
-write_db $back_dir/cts_tree.odb
+write_db_complete $back_dir/cts_tree.odb
 
 # Report slack by corner
 foreach corner {slow fast} {

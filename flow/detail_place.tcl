@@ -18,7 +18,7 @@ optimize_mirroring
 check_placement -verbose
 puts "FLOW placed: legal"
 
-write_db $flow_dir/placed.odb
+write_db_complete $flow_dir/placed.odb
 
 # Report at SS
 estimate_parasitics -placement

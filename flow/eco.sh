@@ -59,5 +59,6 @@ for pass in "$@"; do
   input=$output
   extract=1
 done
-cp "$input" "$back/eco.odb"
+# Copied under a temporary name, so that a stop leaves no partial eco.odb for make to take as finished
+cp "$input" "$back/eco.odb.partial" && mv "$back/eco.odb.partial" "$back/eco.odb" || exit 1
 echo "eco: $input written as $back/eco.odb"

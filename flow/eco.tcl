@@ -196,7 +196,7 @@ global_route -end_incremental
 # Leave the detailed route to its own session
 # A detailed route that stops on DRT-1231 is started again there from this database, with the
 # wires of the named pins' nets destroyed too.
-write_db $::env(ECO_OUT).unrouted
+write_db_complete $::env(ECO_OUT).unrouted
 set marker [open $::env(ECO_OUT).changed w]
 puts $marker "[llength $changed] cells changed in $mode at $corner"
 close $marker

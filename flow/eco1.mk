@@ -34,11 +34,11 @@ $(ECO1_ROOT)/synth.hash: $(ECO1_DESIGN) flow-always
 $(ECO1_NETLIST): $(ECO1_ROOT)/synth.hash
 	@echo "eco1 synth: ORFS yosys on the patched RTL, log in $(ECO1_ROOT)/logs/synth.log"
 	@cd $(FLOW_ROOT) && $(ECO1_ORFS) clean_synth > $(ECO1_ROOT)/logs/synth.log 2>&1
-	@cd $(FLOW_ROOT) && $(ECO1_ORFS) synth >> $(ECO1_ROOT)/logs/synth.log 2>&1 || { tail -40 $(ECO1_ROOT)/logs/synth.log; exit 1; }
+	@cd $(FLOW_ROOT) && $(ECO1_ORFS) synth >> $(ECO1_ROOT)/logs/synth.log 2>&1 || { rm -f $@; tail -40 $(ECO1_ROOT)/logs/synth.log; exit 1; }
 	@grep -E "Chip area|cells$$" $(FLOW_ROOT)/$(ECO1_ROOT)/orfs/reports/asap7/kirkbean_scm/base/synth_stat.txt | tail -2
 
 $(ECO1_SYNTH): $(ECO1_NETLIST)
-	cp $< $@
+	cp $< $@.partial && mv $@.partial $@
 
 # Changed cones
 # Registers whose fan-in differs between the released and the patched netlist, with the gates to copy.

@@ -41,6 +41,7 @@ done
 rm -f "$output.unrouted"
 
 # Hand the routed patch to the repair passes
-# The released repair stage starts from route.odb in its folder.
-cp "$output" "$back/route.odb"
+# The released repair stage starts from route.odb in its folder. The copy is renamed once complete, so
+# that a stop leaves no partial route.odb for make to take as finished.
+cp "$output" "$back/route.odb.partial" && mv "$back/route.odb.partial" "$back/route.odb" || exit 1
 echo "eco1: $output written as $back/route.odb"

@@ -531,5 +531,5 @@ foreach name $removed {
   puts $output "removed $name"
 }
 close $output
-write_db $::env(ECO1_OUT)
+write_db_complete $::env(ECO1_OUT)
 puts "FLOW eco1: patched database written for detailed routing"

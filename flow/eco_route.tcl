@@ -47,4 +47,4 @@ if {[file exists $back_dir/reports/eco_route_drc.rpt]} {
 }
 puts "FLOW eco route: $drc_count DRC violations"
 check_placement
-write_db $::env(ECO_ROUTE_OUT)
+write_db_complete $::env(ECO_ROUTE_OUT)

@@ -34,8 +34,9 @@ check_placement
 global_connect
 
 # Write the hand-off files
-# Extraction drops the router's patches, so the database and DEF are written ahead of it.
-write_db $back_dir/6_final.odb
+# Extraction drops the router's patches, so the database and DEF are written ahead of it. The
+# database keeps a temporary name until the GDS is streamed, because make takes it as the stage's end.
+write_db $back_dir/6_final.odb.partial
 write_def $back_dir/6_final.def
 write_verilog $back_dir/6_final.v
 
@@ -91,3 +92,5 @@ exec klayout -zz \
   -rd layer_map= \
   -r $::env(FLOW_HOME)/util/def2stream.py > $back_dir/logs/gds.log 2>@1
 puts "FLOW final: GDS written, [file size $back_dir/6_final.gds] bytes"
+file rename -force $back_dir/6_final.odb.partial $back_dir/6_final.odb
+puts "FLOW final: database written"

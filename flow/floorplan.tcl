@@ -66,4 +66,4 @@ close $report
 puts [format "FLOW floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height $utilization]
 
-write_db $flow_dir/floorplan.odb
+write_db_complete $flow_dir/floorplan.odb

@@ -75,11 +75,11 @@ $(foreach stage,FLOORPLAN MACROS PINS TAPS GRID IR GLOBAL PLACED,$(eval $(FLOW_B
 $(FLOW_NETLIST): $(FRONT_BUILD)/synth.hash
 	@echo "synth: ORFS yosys, log in $(FRONT_BUILD)/logs/synth.log"
 	@cd $(FLOW_ROOT) && $(FLOW_ORFS) clean_synth > $(FRONT_BUILD)/logs/synth.log 2>&1
-	@cd $(FLOW_ROOT) && $(FLOW_ORFS) synth >> $(FRONT_BUILD)/logs/synth.log 2>&1 || { tail -40 $(FRONT_BUILD)/logs/synth.log; exit 1; }
+	@cd $(FLOW_ROOT) && $(FLOW_ORFS) synth >> $(FRONT_BUILD)/logs/synth.log 2>&1 || { rm -f $@; tail -40 $(FRONT_BUILD)/logs/synth.log; exit 1; }
 	@grep -E "Chip area|cells$$" $(FLOW_ROOT)/$(FRONT_BUILD)/orfs/reports/asap7/kirkbean_scm/base/synth_stat.txt | tail -2
 
 $(SYNTH_NETLIST): $(FLOW_NETLIST)
-	cp $< $@
+	cp $< $@.partial && mv $@.partial $@
 
 # Physical stages
 define flow_stage

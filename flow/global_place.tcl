@@ -17,4 +17,4 @@ repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,vt_swap"
 global_placement -timing_driven -routability_driven -density $place_density
 puts "FLOW global: placed at density $place_density"
 
-write_db $flow_dir/global.odb
+write_db_complete $flow_dir/global.odb

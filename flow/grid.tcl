@@ -43,4 +43,4 @@ foreach net {VDD VSS} {
 }
 puts "FLOW grid: VDD and VSS checked"
 
-write_db $flow_dir/grid.odb
+write_db_complete $flow_dir/grid.odb

@@ -73,4 +73,4 @@ foreach inst [$block getInsts] {
 puts [format "FLOW hold: %s, %d hold buffers, %.1f um2, %.2f%% of %.1f um2 cell area" \
   $mode $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
 
-write_db $::env(HOLD_OUT)
+write_db_complete $::env(HOLD_OUT)

@@ -131,4 +131,4 @@ foreach entry $placed {
     [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
 
-write_db $flow_dir/macros.odb
+write_db_complete $flow_dir/macros.odb

@@ -84,4 +84,4 @@ set_io_pin_constraint -pin_names $west_pins -region left:*
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
-write_db $flow_dir/pins.odb
+write_db_complete $flow_dir/pins.odb

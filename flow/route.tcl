@@ -73,7 +73,7 @@ if {[worst_slack -max -corner slow] < $setup_limit} {
 
 # Keep the global routes
 # A detailed route that stalls can then be diagnosed and restarted from here.
-write_db $back_dir/route_global.odb
+write_db_complete $back_dir/route_global.odb
 
 # Route in detail
 # The violation report is rewritten after every pass, so it can be read while the router runs.
@@ -96,4 +96,4 @@ puts "FLOW route: detailed route, $drc_count DRC violations"
 # Leave antennas to sign-off
 # The ASAP7 technology LEF has no antenna rules, and check_antennas ran for over 40 minutes on
 # one thread here without finishing, so the stage writes its database without it.
-write_db $back_dir/route.odb
+write_db_complete $back_dir/route.odb

@@ -57,4 +57,4 @@ if {$plain > 0} {
   error "plain flops remain after the swap"
 }
 
-write_db build/flow/scan.odb
+write_db_complete build/flow/scan.odb

@@ -11,6 +11,14 @@ if {[info exists ::env(BACK_DIR)]} {
   set back_dir $::env(BACK_DIR)
 }
 
+# Databases
+# A stage writes its database under a temporary name and renames it once written, so that a stopped
+# run never leaves a truncated database under a stage's name for a later make to take as finished.
+proc write_db_complete {path} {
+  write_db $path.partial
+  file rename -force $path.partial $path
+}
+
 # Libraries
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set vt_flavours {L R SL}

@@ -277,7 +277,7 @@ detailed_placement
 check_placement
 puts "FLOW stitch: legal"
 
-write_db $back_dir/stitch.odb
+write_db_complete $back_dir/stitch.odb
 
 # Report the scan enable tree at SS
 # Shift holds scan_en by case analysis, so the port is freed here and given a zero input delay

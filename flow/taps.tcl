@@ -18,4 +18,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "FLOW taps: $taps tap and end cells"
 
-write_db $flow_dir/taps.odb
+write_db_complete $flow_dir/taps.odb

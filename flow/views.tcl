@@ -27,7 +27,9 @@ set_propagated_clock [all_clocks]
 set_drive 0 [all_inputs]
 
 file mkdir $back_dir/views
-write_timing_model -library_name kirkbean_scm_$corner $back_dir/views/kirkbean_scm_$corner.lib
+# The model keeps a temporary name until the session's last view is written, because make takes it
+# as the session's end.
+write_timing_model -library_name kirkbean_scm_$corner $back_dir/views/kirkbean_scm_$corner.lib.partial
 puts "FLOW views: timing model for $corner written"
 
 # Write the abstract once
@@ -39,3 +41,4 @@ if {$corner eq "slow"} {
   file copy -force $back_dir/6_final.gds $back_dir/views/kirkbean_scm.gds
   puts "FLOW views: abstract, netlist, SPEF, SDC and GDS copied"
 }
+file rename -force $back_dir/views/kirkbean_scm_$corner.lib.partial $back_dir/views/kirkbean_scm_$corner.lib

@@ -19,14 +19,39 @@ passed=0
 failed=0
 failures=()
 
+# Wall time and peak memory of each step
+# GNU time writes them to NAME.time; the peak is the largest resident set of any one process of the step.
+TIME=/usr/bin/time
+timed() {
+  local name=$1
+  shift
+  if [ -x "$TIME" ] && [ "$(type -t "$1")" = function ]; then
+    # A function of this script runs in a child bash, which gets it exported
+    "$TIME" -f "%e %M" -o "$OUT/$name.time" bash -c '"$@"' bash "$@"
+  elif [ -x "$TIME" ]; then
+    "$TIME" -f "%e %M" -o "$OUT/$name.time" "$@"
+  else
+    echo "not measured: $TIME is missing" > "$OUT/$name.time"
+    "$@"
+  fi
+}
+usage() {
+  local wall rss
+  if read -r wall rss < <(tail -n 1 "$OUT/$1.time" 2>/dev/null) && [ -n "$rss" ] && [ "$rss" -eq "$rss" ] 2>/dev/null; then
+    awk -v wall="$wall" -v rss="$rss" 'BEGIN { printf "wall %.0f s, peak %.1f GB", wall, rss / 1048576 }'
+  else
+    printf 'wall time and peak memory not measured'
+  fi
+}
+
 # Judge one finished step from its status
 judge() {
   local name=$1 status=$2
   if [ "$status" -eq 0 ]; then
-    echo "signoff_checks: $name passed"
+    echo "signoff_checks: $name passed ($(usage "$name"))"
     passed=$((passed + 1))
   else
-    echo "signoff_checks: $name FAILED, last lines of $OUT/$name.log:"
+    echo "signoff_checks: $name FAILED ($(usage "$name")), last lines of $OUT/$name.log:"
     tail -n 25 "$OUT/$name.log"
     failed=$((failed + 1))
     failures+=("$name")
@@ -37,7 +62,7 @@ run_step() {
   local name=$1
   shift
   echo "signoff_checks: step $name, log in $OUT/$name.log"
-  "$@" > "$OUT/$name.log" 2>&1
+  timed "$name" "$@" > "$OUT/$name.log" 2>&1
   judge "$name" $?
 }
 
@@ -55,9 +80,9 @@ run_pair() {
     fi
   done
   echo "signoff_checks: steps ${first[0]} and ${second[0]} side by side, logs in $OUT"
-  "${first[@]:1}" > "$OUT/${first[0]}.log" 2>&1 &
+  timed "${first[0]}" "${first[@]:1}" > "$OUT/${first[0]}.log" 2>&1 &
   local first_pid=$!
-  "${second[@]:1}" > "$OUT/${second[0]}.log" 2>&1 &
+  timed "${second[0]}" "${second[@]:1}" > "$OUT/${second[0]}.log" 2>&1 &
   local second_pid=$!
   wait $first_pid
   local first_status=$?
@@ -77,6 +102,7 @@ signoff_step() {
   [ $status -eq 0 ] || return 1
   tail -n 1 "$log" | grep -q "^SIGNOFF PASS"
 }
+export -f signoff_step
 
 label="make signoff at commit $(git rev-parse --short HEAD)"
 if [ "$PART" = all ]; then
