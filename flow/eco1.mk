@@ -1,5 +1,9 @@
 # kirkbean_scm ECO 1: credit overflow status bit and revision field
 
+# The patched sources, their synthesis and the changed cones below are shared by the block and every
+# variant. Build them once (make eco1-cones) before running the ECO of two layouts side by side, as
+# make signoff does: two makes that find them out of date both synthesize into build/eco1/orfs.
+
 # Patched sources
 # The released RTL, testbench and file list stay as they are. make applies the patches in eco/ to a
 # copy in build/eco1/src, and writes build/eco1/design.json, which lists the copy's files.

@@ -130,6 +130,10 @@ if [ "$PART" = all ]; then
 fi
 
 # Build ECO 1 on both released databases
+# The patched sources, their synthesis and the changed cones are shared by both layouts, so they are
+# built once ahead of the pair, as the front is for the released builds: two makes side by side would
+# both synthesize into build/eco1/orfs.
+run_step eco1_front make eco1-cones
 run_pair build_eco1 make ECO=eco1 final views final-ir -- \
   build_dense_eco1 make VARIANT=dense ECO=eco1 final views final-ir
 

@@ -70,9 +70,10 @@ Closed:
 Open:
 - `make signoff` has not run as one command with ECO 1 from an empty `build/`. The released steps ran in `signoff_6` and the ECO steps in `signoff_7` with the ECO stage fix of commit 011a9ad, each with the commands that `scripts/signoff_checks.sh` runs, and the derivative's ECO route was restarted by hand at its second attempt (`runs/eco1_dense.rst`).
 - Releases 1.0 and 1.1 keep a fault of the credit count found by ECO 1's testbench: at 255 credits a return that meets a flit of its credit-rule cycle is dropped, so the count falls to 254. It needs a transport engine that has returned more credits than it was given. Revision 1 fixes it.
-- The ECO's chains are unbalanced (up to 1,082 flops against 1,067), so test time grows by about 1.4%.
+- The ECO's chains are unbalanced (block 1,067 to 1,082 flops, derivative 1,068 to 1,079), since each new flop joins the nearest chain of its domain, so test time grows by about 1.4%.
 - `STATUS.credit_overflow` is set three cycles before the cycle of the lost return, when the block selects that cycle's flits; the interface document states this timing.
-- Hold at FF is met by 0.6 ps in both, which leaves little for a top level that times the block flat.
+- Hold at FF is met by +0.6 ps in releases 1.0 and 1.1 and by +0.8 ps in the derivative's ECO 1 (+2.8 ps in the block's). A top that timed such a block flat found hold inside the block 4 to 6 ps worse than the block alone (the sign-off command's closing notes, ASAP7 at 20,000 cells and more), so a top that times this block flat may miss hold inside it; the block keeps no such margin.
+- The block has no spare cells, so any later functional change is again an ECO on every layer, as ECO 1 was.
 - In the derivative the link macro's write clock comes 67.5 ps ahead of its flops at SS, so its span of 76.7 ps is 3.3 ps inside the 80 ps window.
 - The SRAM timing views are typical only (10% derate in the constraints), and the SRAM power figures are estimates, so the IR drop and power rest on them.
 - Both releases carry the cell name `kirkbean_scm`, so one library holds one of them.
@@ -110,7 +111,7 @@ You need the tools of the machine image: OpenROAD-flow-scripts in `$FLOW_HOME`, 
 | `make signoff` | builds the block and the derivative from RTL to GDS side by side (8 and 7 threads), then ECO 1 on both, runs sign-off, the project's own checks and `make handoff` on all four, and fails unless all four verdicts are `SIGNOFF PASS` and every own check passes (about 4 hours 30 minutes on 15 cores from an empty `build/`); `SIGNOFF_PART=eco` runs the ECO steps alone on released databases that are already signed off |
 | `make handoff` | collects and checks the hand-off views of the final database in `build/handoff/` (`doc/integration.rst`) |
 
-Every back-end and hand-off target takes `ECO=eco1` for ECO 1, which applies the patches in `eco/` to a copy of the released RTL and testbench in `build/eco1/src`, synthesizes it, and patches the variant's released final database in `build/eco1/` or `build/dense/eco1/` (for example `make final ECO=eco1`, `make handoff VARIANT=dense ECO=eco1`). Every flow target takes `VARIANT=dense` for the derivative, which builds in `build/dense/` from the block's synthesized and scan-swapped netlist in `build/flow/`, with its settings in `flow/settings_dense.tcl` and `flow/settings_dense.mk` (for example `make place VARIANT=dense`, `make final VARIANT=dense`, `make handoff VARIANT=dense`). `build/` is scratch and never committed. Each flow stage, the views, the IR analysis and the hand-off rerun only when the content of their inputs changes.
+Every back-end and hand-off target takes `ECO=eco1` for ECO 1, which applies the patches in `eco/` to a copy of the released RTL and testbench in `build/eco1/src`, synthesizes it, and patches the variant's released final database in `build/eco1/` or `build/dense/eco1/` (for example `make final ECO=eco1`, `make handoff VARIANT=dense ECO=eco1`). The patched sources, their synthesis and the changed cones are shared by both layouts: to build the ECO of both side by side, run `make eco1-cones` first, as `make signoff` does. Every flow target takes `VARIANT=dense` for the derivative, which builds in `build/dense/` from the block's synthesized and scan-swapped netlist in `build/flow/`, with its settings in `flow/settings_dense.tcl` and `flow/settings_dense.mk` (for example `make place VARIANT=dense`, `make final VARIANT=dense`, `make handoff VARIANT=dense`). `build/` is scratch and never committed. Each flow stage, the views, the IR analysis and the hand-off rerun only when the content of their inputs changes. A stage writes its database (and the views their timing models) under a temporary name and renames it once the stage has finished, so that a stopped run leaves nothing that a later make takes as finished and never removes the input of another stage.
 
 ## Layout of the repository
 
