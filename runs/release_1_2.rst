@@ -3,7 +3,7 @@ Release 1.2
 
 Release 1.2 is ECO 1 (revision 1) on both released layouts: ``kirkbean_scm_eco1`` on the block of release 1.0 and ``kirkbean_scm_dense_eco1`` on the dense derivative of release 1.1. It adds ``STATUS.credit_overflow`` and ``CONFIG.revision``, and keeps a credit return that meets a flit of its cycle at 255 credits, as the interface document gives under Registers and Revisions. Releases 1.0 and 1.1 stay as they were: ``make`` rebuilds them unchanged (``signoff_6``) and the ECO starts from their final databases.
 
-Each database is the one that ``signoff_7`` signed off, built at commit 011a9ad (``runs/eco1_block.rst``, ``runs/eco1_dense.rst``). The release runs used the committed configurations at commit ba30aec, each with an output folder of its own, on the same databases:
+Each database is the one that ``signoff_7`` signed off, built at commit 011a9ad (``runs/eco1_block.rst``, ``runs/eco1_dense.rst``). Run ``signoff_9`` (``runs/signoff_9.rst``), the ECO half of ``make signoff`` at commit 17821cb on the released databases that ``signoff_8`` rebuilt from an empty ``build/``, built both again with no hand step and gave the same databases (SHA-256 e532c484 and 051ed368) and ``SIGNOFF PASS`` for both, so the release was not cut again. No single ``make signoff`` from an empty ``build/`` has yet passed with ECO 1 (``runs/signoff_8.rst``). The release runs used the committed configurations at commit ba30aec, each with an output folder of its own, on the same databases:
 
 .. list-table::
    :header-rows: 1
