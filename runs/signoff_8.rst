@@ -1,7 +1,7 @@
 Sign-off run signoff_8
 ======================
 
-``make signoff`` ran once in a fresh clone of commit 743840f, beside the lock, with ``build/`` a link to an empty folder under ``/var/cache``, from 01:07:38 to 04:03 on 15 cores with nothing else on them. It was to build releases 1.0 and 1.1, then ECO 1 on both, and sign off all four configurations in one command. It built and signed off both releases, then **failed** at the block's ECO build, and was stopped during the derivative's ECO route once it could no longer pass. Release 1.2 therefore has no single passing ``make signoff`` yet; ``runs/signoff_9.rst`` gives the ECO steps run again after the fix.
+``make signoff`` ran once in a fresh clone of commit 743840f, beside the lock, with ``build/`` a link to an empty folder under ``/var/cache``, from 01:07:38 to 04:03 on 15 cores with nothing else on them until the block's ECO build had failed; from about 03:40 to 04:01 a CI dry run of commit 17821cb (nice 10, 4 and 3 sign-off jobs) shared the cores with the derivative's ECO route. It was to build releases 1.0 and 1.1, then ECO 1 on both, and sign off all four configurations in one command. It built and signed off both releases, then **failed** at the block's ECO build, and was stopped during the derivative's ECO route once it could no longer pass. Release 1.2 therefore has no single passing ``make signoff`` yet; ``runs/signoff_9.rst`` gives the ECO steps run again after the fix.
 
 Commit 743840f holds the Part 1 change: every stage writes its database under a temporary name and renames it when it has finished (``write_db_complete`` in ``flow/settings.tcl``; ``final.tcl`` renames ``6_final.odb`` after the GDS, ``views.tcl`` its timing model after the session's last view, ``eco.sh`` and ``eco1.sh`` rename their copies), and ``scripts/signoff_checks.sh`` records each step's wall time and peak memory with GNU time. Thread counts were those of ``signoff_5``: 8 for the block's layout and sign-off, 7 for the derivative's, side by side.
 
