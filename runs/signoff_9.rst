@@ -163,5 +163,5 @@ Against the releases (``signoff_5``, equal in ``signoff_8``): the block ECO gain
 What is still open
 ------------------
 
-- One ``make signoff`` from an empty ``build/`` that passes with all four configurations. ``signoff_8`` was that run and failed at the ECO synthesis race; the fix (17821cb) is exercised here only in its ECO half. The next such run starts from a clean clone of a commit after 17821cb. The item stands in ``signoff/pending`` as ``release_1_2_one_run``.
+- One ``make signoff`` from an empty ``build/`` that passes with all four configurations. ``signoff_8`` was that run and failed at the ECO synthesis race; the fix (17821cb) is exercised here only in its ECO half. The next such run starts from a clean clone of a commit after 17821cb. The item stands in ``signoff/pending`` as ``release_1_2_one_run``, a key of the project's own. With that row in place, ``signoff run signoff/kirkbean_scm_eco1.toml -j 4`` on this run's block ECO database at commit 19e9d6d still gave ``SIGNOFF PASS kirkbean_scm_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults``, so the row does not change a verdict.
 - The wall time of a whole run from an empty ``build/`` is the sum of the two: about 2 hours 0 minutes to the released hand-offs (``signoff_8``, 01:07:38 to about 03:07) and 1 hour 46 minutes for the ECO half, about 3 hours 46 minutes on 15 cores.
