@@ -676,7 +676,7 @@ Results
 
 Run ``signoff_7`` signed off both ECO databases, built at commit 011a9ad. The block's ECO added 1,484 cells, removed 972 and routed 6,237 nets again, with no released cell moved or resized, and met setup at SS by 5.1 ps and hold at FF by 2.8 ps. The derivative's added 1,480, removed 973 and routed 6,915 nets again, and met them by 12.5 ps and 0.8 ps. Every figure is within its goal, the clock insertion and skew moved by under 2 ps, and the IR drop is unchanged (``runs/eco1_block.rst``, ``runs/eco1_dense.rst``).
 
-Run ``signoff_8``, ``make signoff`` from an empty ``build/`` at commit 743840f, rebuilt both releases with ``SIGNOFF PASS`` and their released databases, then stopped at the block's ECO build, where the two ECO builds synthesized the patched RTL side by side in one folder. ``make signoff`` now builds the ECO's shared steps (patched sources, synthesis, cones) once ahead of the two builds, and run ``signoff_9``, its ECO half at commit 17821cb on that build, gave ``SIGNOFF PASS`` for both ECOs with the same databases as ``signoff_7``. The sign-off rule's single run from an empty ``build/`` is still to come.
+Run ``signoff_8``, ``make signoff`` from an empty ``build/`` at commit 743840f, rebuilt both releases with ``SIGNOFF PASS`` and their released databases, then stopped at the block's ECO build, where the two ECO builds synthesized the patched RTL side by side in one folder. ``make signoff`` now builds the ECO's shared steps (patched sources, synthesis, cones) once ahead of the two builds, and run ``signoff_9``, its ECO half at commit 17821cb on that build, gave ``SIGNOFF PASS`` for both ECOs with the same databases as ``signoff_7``. Run ``signoff_10``, one ``make signoff`` from an empty ``build/`` in a fresh clone of commit ddec48a, then built all four configurations from RTL to GDS, ECO 1 included, with ``SIGNOFF PASS`` for each, the own scripts and ``make handoff`` passing on all four, and the databases of ``signoff_5`` and ``signoff_7``: the sign-off rule's single run, in 4 hours 0 minutes on 15 cores.
 
 Verification
 ------------

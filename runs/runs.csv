@@ -43,3 +43,4 @@ signoff_7,2026-12-26,passed,signoff,5.1,0.0,2.8,0,0,7471.4,55237,ECO steps of ma
 release_1_2,2026-12-26,passed,signoff,5.1,0.0,2.8,0,0,7471.4,55237,signoff run --release on both ECO 1 databases of signoff_7: SIGNOFF PASS kirkbean_scm_eco1 and kirkbean_scm_dense_eco1 (30 passed each with record compared and nothing open); make handoff and handoff-self-test passed on both; figures are the block ECO's
 signoff_8,2026-12-26,failed,signoff,4.7,0.0,0.6,0,0,7423.5,54725,make signoff from an empty build at 743840f: SIGNOFF PASS kirkbean_scm and kirkbean_scm_dense (29 passed each; record compared; databases fce42cf6 and 5fd206b6 as in signoff_5) with own checks scan shift four state and hand-off passing on both; the block's ECO build failed because both ECO builds synthesized in build/eco1/orfs side by side; stopped during the derivative's ECO route; figures are the block's
 signoff_9,2026-12-26,passed,signoff,5.1,0.0,2.8,0,0,7471.4,55237,make signoff SIGNOFF_PART=eco at 17821cb on the build of signoff_8: SIGNOFF PASS kirkbean_scm_eco1 and kirkbean_scm_dense_eco1 (30 passed each; record compared); databases e532c484 and 051ed368 as in signoff_7; the derivative's patch route restarted by flow/eco1.sh after DRT-1231; own checks scan shift four state and hand-off passed on both (15 of 15 steps); figures are the block ECO's
+signoff_10,2026-12-26,passed,signoff,5.1,0.0,2.8,0,0,7471.4,55237,make signoff from an empty build at ddec48a: SIGNOFF PASS kirkbean_scm and kirkbean_scm_dense (29 passed each) and kirkbean_scm_eco1 and kirkbean_scm_dense_eco1 (30 passed each) with record and lock compared; databases fce42cf6 5fd206b6 e532c484 051ed368 as in signoff_5 and signoff_7; own checks scan shift four state and hand-off passed on all four (28 of 28 steps) in 4 h 0 min; figures are the block ECO's

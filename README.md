@@ -6,13 +6,13 @@ kirkbean-scm is a 400 Gb/s shared-context message multiplexer for an HPC NIC. It
 
 ![routed layout of the dense derivative, drawn to the same width](runs/final_dense.png)
 
-The block (above, 300.186 by 74.520 um) is **signed off** and released as 1.0. The dense derivative `kirkbean_scm_dense` (below, 274.860 by 69.120 um, drawn to the same width) is the same frozen RTL, netlist and testbench in a 19,000 um2 outline for the two-port product, which carries two instances. It is **signed off** too, and is released as 1.1 beside the unchanged 1.0 block. One `make signoff` from an empty `build/` at commit ab464f7 (run `signoff_5`, `runs/signoff_5.rst`) built both from RTL to GDS and gave `SIGNOFF PASS` for each in the modes func, shift and capture at SS, TT and FF, and the project's own scripts passed on both in the same run; `signoff_8` (at 743840f, `runs/signoff_8.rst`) did so again with the same databases (SHA-256 fce42cf6 and 5fd206b6) and figures. The RTL is frozen at commit 170d09d.
+The block (above, 300.186 by 74.520 um) is **signed off** and released as 1.0. The dense derivative `kirkbean_scm_dense` (below, 274.860 by 69.120 um, drawn to the same width) is the same frozen RTL, netlist and testbench in a 19,000 um2 outline for the two-port product, which carries two instances. It is **signed off** too, and is released as 1.1 beside the unchanged 1.0 block. One `make signoff` from an empty `build/` at commit ab464f7 (run `signoff_5`, `runs/signoff_5.rst`) built both from RTL to GDS and gave `SIGNOFF PASS` for each in the modes func, shift and capture at SS, TT and FF, and the project's own scripts passed on both in the same run; `signoff_8` (at 743840f, `runs/signoff_8.rst`) and `signoff_10` (at ddec48a, `runs/signoff_10.rst`) did so again with the same databases (SHA-256 fce42cf6 and 5fd206b6) and figures. The RTL is frozen at commit 170d09d.
 
-ECO 1 (revision 1) adds `STATUS.credit_overflow`, the `CONFIG.revision` field and a fix of the credit count at 255 to both released layouts as a scripted ECO on their routed databases, with its RTL and testbench changes as patches in `eco/`. Both ECO databases are **signed off** and form release 1.2, but **only in parts**: no single `make signoff` from an empty `build/` has yet passed with ECO 1. Run `signoff_8` (`make signoff` from an empty `build/` at commit 743840f, `runs/signoff_8.rst`) rebuilt releases 1.0 and 1.1 with `SIGNOFF PASS` for both and the same databases as `signoff_5`, then failed at the block's ECO build, where the two ECO builds synthesized side by side in one folder (fixed in 17821cb). Run `signoff_9` (`make signoff SIGNOFF_PART=eco` at commit 17821cb on the build of `signoff_8`, `runs/signoff_9.rst`) then built both ECOs with no hand step and gave `SIGNOFF PASS` for both, with the same databases as `signoff_7` (SHA-256 e532c484 and 051ed368).
+ECO 1 (revision 1) adds `STATUS.credit_overflow`, the `CONFIG.revision` field and a fix of the credit count at 255 to both released layouts as a scripted ECO on their routed databases, with its RTL and testbench changes as patches in `eco/`. Both ECO databases are **signed off** and form release 1.2. One `make signoff` from an empty `build/` in a fresh clone of commit ddec48a (run `signoff_10`, `runs/signoff_10.rst`, 4 hours 0 minutes on 15 cores) built all four configurations from RTL to GDS, ECO 1 included, with no hand step, gave `SIGNOFF PASS` for each of `kirkbean_scm`, `kirkbean_scm_dense`, `kirkbean_scm_eco1` and `kirkbean_scm_dense_eco1` with the record compared, and the project's own scripts and `make handoff` passed on all four in the same run (28 of 28 steps). Its four databases are those of `signoff_5` and `signoff_7` (SHA-256 fce42cf6, 5fd206b6, e532c484 and 051ed368), so every figure below holds for it. The earlier attempt `signoff_8` (743840f) failed at the block's ECO build, where the two ECO builds synthesized side by side in one folder; that was fixed in 17821cb, and `signoff_9` ran the ECO half alone.
 
 ## Targets and results
 
-Figures name the run that gave them. Runs are in `runs/` (table `runs/runs.csv`). Both columns come from `signoff_5`, on the final databases that `make signoff` built at commit ab464f7; `signoff_8` (commit 743840f) gave the same databases and figures. The block's figures equal those of `signoff_3` (commit b5e5aa0, release 1.0), since the block's flow gives the same database.
+Figures name the run that gave them. Runs are in `runs/` (table `runs/runs.csv`). Both columns come from `signoff_5`, on the final databases that `make signoff` built at commit ab464f7; `signoff_8` (commit 743840f) and `signoff_10` (commit ddec48a) gave the same databases and figures. The block's figures equal those of `signoff_3` (commit b5e5aa0, release 1.0), since the block's flow gives the same database.
 
 | Target | Limit | Block 1.0 | Dense derivative 1.1 | Run |
 |---|---|---|---|---|
@@ -38,7 +38,7 @@ Figures name the run that gave them. Runs are in `runs/` (table `runs/runs.csv`)
 
 ## ECO 1 (release 1.2)
 
-Both columns come from `signoff_7` on the ECO databases that `make final ECO=eco1` built at commit 011a9ad from the final databases of `signoff_5`; `signoff_9` (the ECO half of `make signoff` at commit 17821cb) built the same databases with no hand step and gave the same figures; `runs/eco1_block.rst` and `runs/eco1_dense.rst` compare every figure with the release. Each ECO configuration has the same locked limits as its release, a `[frozen]` table against the released database and its own goals at twice the estimates of the specification's section ECO 1.
+Both columns come from `signoff_7` on the ECO databases that `make final ECO=eco1` built at commit 011a9ad from the final databases of `signoff_5`; `signoff_9` (the ECO half of `make signoff` at commit 17821cb) and `signoff_10` (the whole of `make signoff` from an empty `build/` at commit ddec48a) built the same databases with no hand step and gave the same figures; `runs/eco1_block.rst` and `runs/eco1_dense.rst` compare every figure with the release. Each ECO configuration has the same locked limits as its release, a `[frozen]` table against the released database and its own goals at twice the estimates of the specification's section ECO 1.
 
 | Target | Limit or goal | Block ECO 1 | Dense derivative ECO 1 | Run |
 |---|---|---|---|---|
@@ -63,13 +63,13 @@ Closed:
 - RTL of every unit at full size, frozen at 170d09d. After the freeze an RTL change needs a reason from a report, a review or a failing test.
 - Testbench with eleven runs, passing on RTL and on the synthesized and final netlists of both layouts, with coverage and mutants in CI. No coverage exclusion is used. One control mutant survives (the descriptor register's load enable), and the specification's Verification section gives the argument that it changes no output.
 - The flow from synthesis to GDS for the block and, with `VARIANT=dense`, for the derivative: scan stitching in 8 chains with a buffered scan enable tree, an SLVT clock tree built as the plan draws it, hold repaired in func, shift and capture after the tree, routing on M1 to M7 with no violation, a scripted ECO on the routed database in every mode at SS and FF, fill, GDS, DEF and the hand-off views (`make handoff`).
-- Sign-off: `SIGNOFF PASS` for both configurations in `signoff_5` and again in `signoff_8`, with no sign-off check in `signoff/pending` and both sets of figures within 2% of `runs/signoff.csv`, where `signoff_4` recorded the derivative's.
+- Sign-off: `SIGNOFF PASS` for both configurations in `signoff_5` and again in `signoff_8` and `signoff_10`, with `signoff/pending` empty and both sets of figures within 2% of `runs/signoff.csv`, where `signoff_4` recorded the derivative's.
 - The project's own checks (clock report, SLVT share, hold buffers, floorplan, chains and outline, scan shift through every chain, four-state simulation) passed on both in the same run.
+- Release 1.2 from one run: `make signoff` from an empty `build/` at commit ddec48a (`signoff_10`, `runs/signoff_10.rst`) built and signed off all four configurations, ECO 1 included, with the own scripts and `make handoff` passing on all four (28 of 28 steps, 4 hours 0 minutes), and gave the databases of `signoff_5` and `signoff_7`.
 - ECO 1 on both: patched copy with twelve bench runs (the new `credit_overflow` run among them), mutants of the patched RTL (the same single survivor), the ECO stage (`flow/eco1.tcl`), `SIGNOFF PASS` for both ECO configurations in `signoff_7`, own checks, scan shift and four-state simulation on both. `signoff_6` showed the released databases and figures unchanged. A changed patch reran the ECO stages alone: when `eco/eco1_rtl.patch` gained the credit count fix, make reran the source copy, the ECO synthesis and the ECO stages of both layouts, and the released stages' make ran nothing (their final databases kept SHA-256 fce42cf6 and 5fd206b6). With nothing changed, `make final views final-ir ECO=eco1` (and with `VARIANT=dense`) reran nothing and printed nothing, in 17 and 15 seconds.
-- Interrupted runs: every stage writes its database under a temporary name and renames it when it has finished, so a stopped make leaves nothing that a later make takes as finished (`signoff_8` was stopped during an ECO route, and `signoff_9` reran that stage from its start). The restart of an ECO route that stops on DRT-1231 is part of `flow/eco1.sh` and `flow/eco.sh`; in `signoff_9` it routed the derivative's patch at its second attempt with no hand step.
+- Interrupted runs: every stage writes its database under a temporary name and renames it when it has finished, so a stopped make leaves nothing that a later make takes as finished (`signoff_8` was stopped during an ECO route, and `signoff_9` reran that stage from its start). The restart of an ECO route that stops on DRT-1231 is part of `flow/eco1.sh` and `flow/eco.sh`; in `signoff_9` and `signoff_10` it routed the derivative's patch at its second attempt with no hand step.
 
 Open:
-- Release 1.2 is signed off only in parts. No single `make signoff` from an empty `build/` has passed with ECO 1, as the requirements ask of a signed-off design. `signoff_8` (commit 743840f) rebuilt and signed off releases 1.0 and 1.1 from an empty `build/`, then failed at the block's ECO build (`build_eco1`): both ECO builds synthesized the patched RTL side by side in `build/eco1/orfs`. The fix (commit 17821cb) builds the shared ECO steps once first; `signoff_9`, the ECO half of `make signoff` at 17821cb on `signoff_8`'s build, passed all its steps. The failed item is no sign-off check, so it stands in `signoff/pending` under a key of the project's own, `release_1_2_one_run`, which sign-off does not judge; every sign-off check of the four configurations passes. The whole run from an empty `build/` is to be repeated at a commit after 17821cb.
 - Releases 1.0 and 1.1 keep a fault of the credit count found by ECO 1's testbench: at 255 credits a return that meets a flit of its credit-rule cycle is dropped, so the count falls to 254. It needs a transport engine that has returned more credits than it was given. Revision 1 fixes it.
 - The ECO's chains are unbalanced (block 1,067 to 1,082 flops, derivative 1,068 to 1,079), since each new flop joins the nearest chain of its domain, so test time grows by about 1.4%.
 - `STATUS.credit_overflow` is set three cycles before the cycle of the lost return, when the block selects that cycle's flits; the interface document states this timing.
@@ -95,7 +95,7 @@ Release 1.0 is the block: the database of `signoff_3` (commit b5e5aa0), with `SI
 | timing per mode and corner, clock report, pin table | `reports/` |
 | IR maps of VDD and VSS | `ir/` |
 
-Release 1.2 is ECO 1 on both: the ECO databases of `signoff_7` (commit 011a9ad), which `signoff_9` rebuilt with the same SHA-256 (e532c484, 051ed368), with `SIGNOFF PASS` from `signoff run signoff/kirkbean_scm_eco1.toml --release` and `signoff run signoff/kirkbean_scm_dense_eco1.toml --release` (`runs/release_1_2.rst`). `make handoff ECO=eco1` writes its views into `build/eco1/handoff/` and `build/dense/eco1/handoff/`; they differ from 1.0 and 1.1 in everything but the abstract, and `doc/integration.rst` says how (section ECO 1).
+Release 1.2 is ECO 1 on both: the ECO databases of `signoff_7` (commit 011a9ad), which `signoff_9` and `signoff_10` (one `make signoff` from an empty `build/`) rebuilt with the same SHA-256 (e532c484, 051ed368), with `SIGNOFF PASS` from `signoff run signoff/kirkbean_scm_eco1.toml --release` and `signoff run signoff/kirkbean_scm_dense_eco1.toml --release` (`runs/release_1_2.rst`). `make handoff ECO=eco1` writes its views into `build/eco1/handoff/` and `build/dense/eco1/handoff/`; they differ from 1.0 and 1.1 in everything but the abstract, and `doc/integration.rst` says how (section ECO 1).
 
 `make handoff` (or `make handoff VARIANT=dense`) alone rebuilds them from an existing final database and its sign-off report. `doc/integration.rst` is written for the chip integrator and has a section on the derivative. Excerpts of the reports are in `runs/handoff_*.txt` (block) and `runs/handoff_dense_*.txt` (derivative), with the IR maps in `runs/ir_*.png`.
 
@@ -109,7 +109,7 @@ You need the tools of the machine image: OpenROAD-flow-scripts in `$FLOW_HOME`, 
 | `make bench` | the testbench on RTL with Verilator, outside sign-off |
 | `make model` | the Murphi models (about 4 minutes) |
 | `make place` | synthesis through detailed placement, in `build/flow/` |
-| `make signoff` | builds the block and the derivative from RTL to GDS side by side (8 and 7 threads), then ECO 1 on both, runs sign-off, the project's own checks and `make handoff` on all four, and fails unless all four verdicts are `SIGNOFF PASS` and every own check passes (about 3 hours 46 minutes on 15 cores from an empty `build/`, the sum of `signoff_8`'s released half and `signoff_9`'s ECO half); `SIGNOFF_PART=eco` runs the ECO steps alone on released databases that are already signed off |
+| `make signoff` | builds the block and the derivative from RTL to GDS side by side (8 and 7 threads), then ECO 1 on both, runs sign-off, the project's own checks and `make handoff` on all four, and fails unless all four verdicts are `SIGNOFF PASS` and every own check passes (4 hours 0 minutes on 15 cores from an empty `build/` in `signoff_10`; the host's speed moves it by a quarter of an hour or more); `SIGNOFF_PART=eco` runs the ECO steps alone on released databases that are already signed off |
 | `make handoff` | collects and checks the hand-off views of the final database in `build/handoff/` (`doc/integration.rst`) |
 
 Every back-end and hand-off target takes `ECO=eco1` for ECO 1, which applies the patches in `eco/` to a copy of the released RTL and testbench in `build/eco1/src`, synthesizes it, and patches the variant's released final database in `build/eco1/` or `build/dense/eco1/` (for example `make final ECO=eco1`, `make handoff VARIANT=dense ECO=eco1`). The patched sources, their synthesis and the changed cones are shared by both layouts: to build the ECO of both side by side, run `make eco1-cones` first, as `make signoff` does. Every flow target takes `VARIANT=dense` for the derivative, which builds in `build/dense/` from the block's synthesized and scan-swapped netlist in `build/flow/`, with its settings in `flow/settings_dense.tcl` and `flow/settings_dense.mk` (for example `make place VARIANT=dense`, `make final VARIANT=dense`, `make handoff VARIANT=dense`). `build/` is scratch and never committed. Each flow stage, the views, the IR analysis and the hand-off rerun only when the content of their inputs changes. A stage writes its database (and the views their timing models) under a temporary name and renames it once the stage has finished, so that a stopped run leaves nothing that a later make takes as finished and never removes the input of another stage.
