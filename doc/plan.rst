@@ -447,6 +447,11 @@ Routing and ECO
 
 Signals route on M2 to M7 and clocks on M4 to M7, with M1 left to pin access and rails. Timing is repaired at SS and FF after the tree, and hold is then repaired in shift and capture and func is timed again, each mode in a session of its own. The functional passes read the SDC with ``scan_en`` freed, so that hold repair also covers the flop-to-flop scan links. The test-mode passes read the kit's sequential views without the ``when`` condition of the clock gates' CLK to GCLK arc, because OpenSTA passes no clock through a gate whose test enable is held at 1 and would leave the gated registers untimed. Slew and capacitance are repaired with a 20% margin on the global routes, together with timing. The routed database then passes through a scripted ECO in every mode at SS and FF, one corner a session as sign-off times them, on parasitics extracted in a session of their own. It repairs slew, capacitance, setup and hold where they miss, legalizes only the new and resized cells, and routes again only the nets that touch them and their neighbours, starting again with more nets freed if the router finds a pin without an access point. The ASAP7 technology LEF has no antenna rules, so the flow does not run an antenna repair, and sign-off checks antennas on the routed wires.
 
+Builds
+------
+
+Every flow stage, the timing views, the IR analysis and the hand-off run again only when the content of one of their inputs changes, not when only a file's date changes. A stage writes its database (and the views their timing models) under a temporary name and renames it once the stage has finished. A stopped run therefore leaves nothing that a later make takes as finished, and a stage never removes the input of another. ``make signoff`` builds the block and the derivative side by side and then ECO 1 on both, with the ECO's shared steps (patched sources, synthesis and cones) built once ahead of the two ECO builds (section ECO 1, Results).
+
 Dense derivative
 ----------------
 
@@ -710,6 +715,8 @@ The testbench is written from the interface document, apart from the RTL. It mod
      - each reset alone in mid-traffic, the first access after each, both together at the minimum length
    * - ``reset_phases``
      - each reset at every core-cycle offset of a register transfer, and after a held divider; flit outputs held while ``flit_valid`` is low
+
+Line and branch coverage are measured on the whole RTL, with no exclusion.
 
 One control mutant survives sign-off's draw: the enable of the descriptor register in ingest (``desc_accept`` in ``if (desc_accept)``) stuck at 1, so that ``desc_pair``, ``desc_seq``, ``desc_tag``, ``desc_stage_ptr`` and ``desc_head_seg`` load ``desc_data`` in every cycle. It changes no output, for these reasons. The register is read only by the two halves of the descriptor queue. They write it to the queue and its SRAM only with ``desc_push``, which is ``desc_accept`` one cycle late, and in that cycle both versions hold the descriptor that the accepting edge loaded. Otherwise a half passes it on as head data only while it holds no entry, so ``head_valid`` is low. The order unit acts on the head only with ``head_valid``: a bank reads for the head, pops it and stages it only when ``head_here`` is high, and with ``head_valid`` low the head's row reaches at most the address pins of a bank that does not read. Sign-off's proof did not finish within its time limit, so the mutant is counted as a survivor, within the bars (95% of the control draw caught).
 

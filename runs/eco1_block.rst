@@ -139,6 +139,11 @@ Released figures are those of ``signoff_5`` (``signoff_6`` gave the same); ECO f
      - pass, pass
      - pass, pass
 
+Reruns
+------
+
+When ``eco/eco1_rtl.patch`` gained the credit count fix, make reran the source copy, the ECO synthesis and the ECO stages of both layouts, and the released stages' make ran nothing: their final databases kept SHA-256 fce42cf6 and 5fd206b6. After ``signoff_7``, with nothing changed, ``make final views final-ir ECO=eco1`` reran nothing and printed nothing in 17 seconds, and the same with ``VARIANT=dense`` in 15 seconds.
+
 Noticed and left as they are
 ----------------------------
 

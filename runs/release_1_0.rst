@@ -59,7 +59,7 @@ Hand-off
      - VDD 14.32 mV (2.05%), VSS 13.66 mV (1.95%) with bump feeds, against sign-off's 1.81% and 1.80%
      - pass
 
-The excerpts are in ``runs/``: ``handoff_clock_report.txt``, ``handoff_timing_summary.txt``, ``handoff_scan_chains.txt``, ``handoff_ir.txt``, ``ir_VDD.png`` and ``ir_VSS.png``. ``make handoff-self-test`` gives each hand-off check a bad copy of its input. On this database all six self-tests saw their check fail (a moved pin and a missing obstruction in the abstract, a removed ``reg_phase`` arc, a constraint on a missing pin, swapped cells and a cut scan link, a truncated timing log and one with a tool error, a truncated IR file and a sign-off report of another database)::
+The excerpts are in ``runs/``: ``handoff_clock_report.txt``, ``handoff_timing_summary.txt``, ``handoff_scan_chains.txt``, ``handoff_ir.txt``, ``ir_VDD.png`` and ``ir_VSS.png``. The routed layout is drawn in ``runs/final.png``. ``make handoff-self-test`` gives each hand-off check a bad copy of its input. On this database all six self-tests saw their check fail (a moved pin and a missing obstruction in the abstract, a removed ``reg_phase`` arc, a constraint on a missing pin, swapped cells and a cut scan link, a truncated timing log and one with a tool error, a truncated IR file and a sign-off report of another database)::
 
     handoff-self-test: 6 passed, 0 failed
 

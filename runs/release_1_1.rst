@@ -75,6 +75,8 @@ Hand-off
 
 Excerpts are in ``runs/handoff_dense_timing_summary.txt``, ``runs/handoff_dense_clock_report.txt``, ``runs/handoff_dense_scan_chains.txt`` and ``runs/handoff_dense_ir.txt``, with the IR maps in ``runs/ir_dense_VDD.png`` and ``runs/ir_dense_VSS.png``.
 
+The routed layout is drawn in ``runs/final_dense.png``, to the width of the block's picture. It was drawn from the database of ``signoff_4``, which ``signoff_5`` rebuilt unchanged.
+
 What is open
 ------------
 

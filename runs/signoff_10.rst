@@ -179,6 +179,32 @@ Read from each configuration's sign-off report and the own checks' logs of this 
      - 55,237, 7,471.4 um2, same
      - 55,105, 7,456.6 um2, same
 
+The same reports give figures that no earlier run record holds for the ECO configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Block
+     - Derivative
+     - Block ECO
+     - Derivative ECO
+   * - line / branch coverage of the RTL
+     - 99.6% / 99.3%
+     - 99.6% / 99.3%
+     - 99.6% / 99.3%
+     - 99.6% / 99.3%
+   * - mutants caught, all / control
+     - 100% / 95%
+     - 100% / 95%
+     - 100% / 95%
+     - 100% / 95%
+   * - logic cells
+     - 44,554
+     - 44,554
+     - 44,693
+     - 44,693
+
 What is still open
 ------------------
 
