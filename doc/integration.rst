@@ -159,6 +159,8 @@ Inputs and outputs are budgeted against the mean clock arrival at the block's re
 
 The worst setup slack of the block is +4.7 ps in func at SS, and the worst hold slack is +0.6 ps at FF in every mode. In shift and capture at FF the AXI4-Lite inputs hold by at least 10.4 ps. ``reports/timing_summary.rpt`` has every mode and corner.
 
+Hold inside the block was signed off with the block timed alone, with the 10 ps hold uncertainty of the constraints, and the block keeps no hold margin beyond that uncertainty. The sign-off command's closing notes (``signoff help closing``, section asap7, at 20,000 cells and more) report hold inside a block 4 to 6 ps worse when a top times it flat, with both netlists and their parasitics, than when it is timed alone. The block's +0.6 ps at FF is less than that loss. If your top times this block flat, you must check hold inside the block again there and repair at the top whatever fails. If your top times the block through its timing models, the block's own sign-off stands.
+
 Resets
 ------
 
@@ -327,7 +329,7 @@ Pins keep the block's width, depth and minimum distance of 0.096 um, and each gr
      - 159.0 ps
      - 2.7 ps
 
-The shorter strip brings the latest ``core_clk`` arrival 20 ps earlier than in the block at SS. The timing models give ``clk`` a clock tree latency of 183.9 to 241.7 ps at SS and 125.4 to 165.5 ps at FF, so a top-level tree balanced to the block must be balanced again for the derivative. Hold at FF is met by 0.6 ps, as in the block.
+The shorter strip brings the latest ``core_clk`` arrival 20 ps earlier than in the block at SS. The timing models give ``clk`` a clock tree latency of 183.9 to 241.7 ps at SS and 125.4 to 165.5 ps at FF, so a top-level tree balanced to the block must be balanced again for the derivative. Hold at FF is met by +0.6 ps, as in the block, so a top that times the derivative flat must check hold inside it again, as described under Timing budgets.
 
 The derivative's own analysis, with the same bump rows and 35 um pitch, gives a worst static drop of 2.20% on VDD and 2.07% on VSS at TT, both at the east end, against 2.05% and 1.95% in the block. Sign-off, fed over every M9 pin shape, reads 1.71%. The derivative has 8 VDD and 8 VSS bump columns, one VDD column fewer than the block, and the last VSS pad lies partly off its east edge. About 0.8% of the 3% is left for the product's own grid.
 
@@ -368,7 +370,7 @@ No port, pin, register offset, clock, reset, constraint or supply changes. Sign-
    * - ``kirkbean_scm.lef``
      - the same, apart from the header line that names its source
    * - ``kirkbean_scm.gds``, ``kirkbean_scm.def``, ``kirkbean_scm.v``, ``kirkbean_scm.spef``
-     - new: 1,480 cells added and about 970 removed inside the context assigner and register file, and their wires
+     - new: 1,484 cells added and 972 removed in the block, 1,480 added and 973 removed in the derivative, inside the context assigner and register file, and their wires
    * - ``kirkbean_scm_slow.lib``, ``kirkbean_scm_fast.lib``
      - new, with the same pins and arcs; the delays are those of the ECO database
    * - ``kirkbean_scm_func.sdc``, ``kirkbean_scm_shift.sdc``, ``kirkbean_scm_capture.sdc``
@@ -418,6 +420,8 @@ Timing and clocks change little. ``clk`` keeps its pin and load, and the figures
      - 126.4 mW
      - 126.2 mW
      - 126.3 mW
+
+Hold at FF is met by +2.8 ps in the block's ECO and by +0.8 ps in the derivative's. Both are less than the 4 to 6 ps that flat timing at a top can lose, so what Timing budgets says about a top that times the block flat holds for release 1.2 too.
 
 The 22 new flops join the chains of the nearest chain flop of their own clock domain. A test program written for 1.0 or 1.1 must be regenerated from the new ``scan_chain_cells.tsv``.
 
