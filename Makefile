@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 JOBS ?= 8
-# all, or eco for the ECO steps alone
+# all, eco for the ECO steps alone, or eco2 for those of ECO 2 alone
 SIGNOFF_PART ?= all
 
 help:
@@ -11,11 +11,13 @@ help:
 
 include flow/flow.mk
 include flow/back.mk
-include flow/eco1.mk
+include flow/eco.mk
 SIGNOFF_NAME := $(if $(filter block,$(VARIANT)),kirkbean_scm,kirkbean_scm_$(VARIANT))$(if $(ECO),_$(ECO))
 ifneq ($(ECO),)
 HANDOFF_OUT ?= $(VARIANT_ROOT)/$(ECO)/handoff
-HANDOFF_CHAIN_SPREAD ?= $(shell echo $$((1 + $$(grep -c '^added .* SDFH' $(BACK_BUILD)/reports/$(ECO)_cells.txt 2>/dev/null))))
+# An ECO builds on those numbered before it, whose new flops stay on the chains too
+ECO_CELL_REPORTS := $(foreach step,$(shell seq 1 $(ECO:eco%=%)),$(VARIANT_ROOT)/eco$(step)/flow_back/reports/eco$(step)_cells.txt)
+HANDOFF_CHAIN_SPREAD ?= $(shell echo $$((1 + $$(cat $(ECO_CELL_REPORTS) 2>/dev/null | grep -c '^added .* SDFH'))))
 endif
 CONFIG := signoff/$(SIGNOFF_NAME).toml
 include flow/handoff.mk

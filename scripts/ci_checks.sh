@@ -75,10 +75,13 @@ run_pair function signoff_step "$OUT/function.txt" run "$CONFIG" --only lock,des
   front make front
 run_step model_tests python3 -m pytest -q tests/test_model.py
 
-# ECO 1 on its patched copy of the RTL and testbench
+# ECO 1 and ECO 2 on their patched copies of the RTL and testbench
 run_step eco1_source make eco1-source
 run_step eco1_function signoff_step "$OUT/eco1_function.txt" run signoff/kirkbean_scm_eco1.toml --only lock,design,bench \
   -j "$JOBS" --out build/signoff/ci_eco1_function
+run_step eco2_source make eco2-source
+run_step eco2_function signoff_step "$OUT/eco2_function.txt" run signoff/kirkbean_scm_eco2.toml --only lock,design,bench \
+  -j "$JOBS" --out build/signoff/ci_eco2_function
 run_pair place make place -- \
   place_dense make VARIANT=dense place
 run_pair early signoff_step "$OUT/early.txt" run "$CONFIG" --early build/flow/placed.odb -j "$JOBS" --out build/signoff/ci_early -- \

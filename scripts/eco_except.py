@@ -15,7 +15,7 @@ def log(message):
 
 def main():
     parser = argparse.ArgumentParser(description="write the [frozen] exceptions of an ECO configuration")
-    parser.add_argument("cells", type=pathlib.Path, help="reports/eco1_cells.txt of the ECO stage")
+    parser.add_argument("cells", type=pathlib.Path, help="reports/ECO_cells.txt of the ECO stage")
     parser.add_argument("config", type=pathlib.Path, help="the ECO sign-off configuration to update")
     parser.add_argument("--check", action="store_true", help="only check that the configuration is current")
     args = parser.parse_args()

@@ -21,7 +21,7 @@ while [ $# -gt 0 ]; do
     --hold-prefix) hold_options+=(--hold-prefix "$2"); shift 2 ;;
     --self-test) self_test=1; shift ;;
     -h|--help)
-      echo "usage: scripts/own_checks.sh [--variant block|dense] [--eco eco1] [--spef FILE|none] [--out DIR] [--placed ODB] [--hold-prefix PREFIX]... [--self-test] [ODB]"
+      echo "usage: scripts/own_checks.sh [--variant block|dense] [--eco ecoN] [--spef FILE|none] [--out DIR] [--placed ODB] [--hold-prefix PREFIX]... [--self-test] [ODB]"
       exit 0 ;;
     -*) echo "own_checks: unknown option $1"; exit 2 ;;
     *) odb=$1; shift ;;
@@ -39,16 +39,19 @@ spef=${spef:-$root/flow_back/6_final.spef}
 out=${out:-$root/own}
 
 # Chain balance
-# An ECO puts each new flop on the nearest chain, so its chains may differ by the number of flops it added.
+# An ECO puts each new flop on the nearest chain, and builds on the ECOs numbered before it, so its chains
+# may differ by the number of flops that it and those ECOs added.
 spread=1
 if [ -n "$eco" ]; then
-  cells=$root/flow_back/reports/${eco}_cells.txt
-  if [ ! -f "$cells" ]; then
-    echo "own_checks: ECO cell report $cells missing"
-    exit 1
-  fi
-  spread=$((1 + $(grep -c '^added .* SDFH' "$cells")))
-  echo "own_checks: chains may differ by $spread after the ECO's new flops"
+  for step in $(seq 1 "${eco#eco}"); do
+    cells=${root%/$eco}/eco$step/flow_back/reports/eco${step}_cells.txt
+    if [ ! -f "$cells" ]; then
+      echo "own_checks: ECO cell report $cells missing"
+      exit 1
+    fi
+    spread=$((spread + $(grep -c '^added .* SDFH' "$cells")))
+  done
+  echo "own_checks: chains may differ by $spread after the new flops of ECO 1 to ${eco#eco}"
 fi
 
 # 11 two-port macros with wclk and rclk, 4 single-port macros with clk

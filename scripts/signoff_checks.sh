@@ -12,7 +12,8 @@ SIGNOFF_FLAGS=${SIGNOFF_FLAGS:-}
 DENSE_SIGNOFF_FLAGS=${DENSE_SIGNOFF_FLAGS:-}
 ECO_SIGNOFF_FLAGS=${ECO_SIGNOFF_FLAGS:-}
 DENSE_ECO_SIGNOFF_FLAGS=${DENSE_ECO_SIGNOFF_FLAGS:-}
-# Steps to run: all, or eco for the ECO steps alone on released databases that are already signed off
+# Steps to run: all, eco for the ECO steps alone on released databases that are already signed off, or eco2 for
+# those of ECO 2 alone on ECO 1 databases that are already signed off
 PART=${PART:-all}
 mkdir -p "$OUT"
 passed=0
@@ -129,42 +130,53 @@ if [ "$PART" = all ]; then
     handoff_dense make VARIANT=dense handoff HANDOFF_RUN="$label"
 fi
 
-# Build ECO 1 on both released databases
+# Build, sign off and hand off one ECO on both layouts
 # The patched sources, their synthesis and the changed cones are shared by both layouts, so they are
 # built once ahead of the pair, as the front is for the released builds: two makes side by side would
-# both synthesize into build/eco1/orfs.
-run_step eco1_front make eco1-cones
-run_pair build_eco1 make ECO=eco1 final views final-ir -- \
-  build_dense_eco1 make VARIANT=dense ECO=eco1 final views final-ir
+# both synthesize into build/ECO/orfs.
+eco_steps() {
+  local eco=$1 step spread
+  run_step ${eco}_front make ${eco}-cones
+  run_pair build_$eco make ECO=$eco final views final-ir -- \
+    build_dense_$eco make VARIANT=dense ECO=$eco final views final-ir
 
-# Check that the ECO configurations list what each ECO stage removed and added
-run_step eco1_except python3 scripts/eco_except.py --check build/eco1/flow_back/reports/eco1_cells.txt signoff/kirkbean_scm_eco1.toml
-run_step eco1_except_dense python3 scripts/eco_except.py --check build/dense/eco1/flow_back/reports/eco1_cells.txt \
-  signoff/kirkbean_scm_dense_eco1.toml
+  # Check that the ECO configurations list what each ECO stage removed and added
+  run_step ${eco}_except python3 scripts/eco_except.py --check build/$eco/flow_back/reports/${eco}_cells.txt \
+    signoff/kirkbean_scm_$eco.toml
+  run_step ${eco}_except_dense python3 scripts/eco_except.py --check build/dense/$eco/flow_back/reports/${eco}_cells.txt \
+    signoff/kirkbean_scm_dense_$eco.toml
 
-# Sign off both ECOs
-run_pair signoff_eco1 signoff_step signoff/kirkbean_scm_eco1.toml "$JOBS" "$OUT/signoff_eco1.log" $ECO_SIGNOFF_FLAGS -- \
-  signoff_dense_eco1 signoff_step signoff/kirkbean_scm_dense_eco1.toml "$DENSE_JOBS" "$OUT/signoff_dense_eco1.log" \
-  $DENSE_ECO_SIGNOFF_FLAGS
+  # Sign off both
+  run_pair signoff_$eco signoff_step signoff/kirkbean_scm_$eco.toml "$JOBS" "$OUT/signoff_$eco.log" $ECO_SIGNOFF_FLAGS -- \
+    signoff_dense_$eco signoff_step signoff/kirkbean_scm_dense_$eco.toml "$DENSE_JOBS" "$OUT/signoff_dense_$eco.log" \
+    $DENSE_ECO_SIGNOFF_FLAGS
 
-# Own checks on both ECOs
-# The scan shift follows the chain lists that the ECO stage rewrote, and the four-state run takes the
-# patched four-state testbench.
-run_step own_checks_eco1 bash scripts/own_checks.sh --eco eco1
-run_step own_checks_dense_eco1 bash scripts/own_checks.sh --variant dense --eco eco1
-eco_spread=$((1 + $(grep -c '^added .* SDFH' build/eco1/flow_back/reports/eco1_cells.txt)))
-run_pair scan_shift_eco1 bash scripts/scan_shift.sh --out build/eco1/netsim/scan --chain-spread "$eco_spread" \
-  --chains build/eco1/flow_back/chains.txt build/eco1/flow_back/6_final.v -- \
-  scan_shift_dense_eco1 bash scripts/scan_shift.sh --out build/dense/eco1/netsim/scan --chain-spread "$eco_spread" \
-  --chains build/dense/eco1/flow_back/chains.txt build/dense/eco1/flow_back/6_final.v
-run_pair four_state_eco1 bash scripts/four_state.sh --out build/eco1/netsim/four_state \
-  --bench build/eco1/src/tb/fourstate/four_state_tb.sv build/eco1/flow_back/6_final.v -- \
-  four_state_dense_eco1 bash scripts/four_state.sh --out build/dense/eco1/netsim/four_state \
-  --bench build/eco1/src/tb/fourstate/four_state_tb.sv build/dense/eco1/flow_back/6_final.v
+  # Own checks on both
+  # The scan shift follows the chain lists that the ECO stage rewrote, and the four-state run takes the
+  # patched four-state testbench. The chains may differ by the flops of this ECO and of those before it.
+  run_step own_checks_$eco bash scripts/own_checks.sh --eco $eco
+  run_step own_checks_dense_$eco bash scripts/own_checks.sh --variant dense --eco $eco
+  spread=1
+  for step in $(seq 1 "${eco#eco}"); do
+    spread=$((spread + $(grep -c '^added .* SDFH' build/eco$step/flow_back/reports/eco${step}_cells.txt)))
+  done
+  run_pair scan_shift_$eco bash scripts/scan_shift.sh --out build/$eco/netsim/scan --chain-spread "$spread" \
+    --chains build/$eco/flow_back/chains.txt build/$eco/flow_back/6_final.v -- \
+    scan_shift_dense_$eco bash scripts/scan_shift.sh --out build/dense/$eco/netsim/scan --chain-spread "$spread" \
+    --chains build/dense/$eco/flow_back/chains.txt build/dense/$eco/flow_back/6_final.v
+  run_pair four_state_$eco bash scripts/four_state.sh --out build/$eco/netsim/four_state \
+    --bench build/$eco/src/tb/fourstate/four_state_tb.sv build/$eco/flow_back/6_final.v -- \
+    four_state_dense_$eco bash scripts/four_state.sh --out build/dense/$eco/netsim/four_state \
+    --bench build/$eco/src/tb/fourstate/four_state_tb.sv build/dense/$eco/flow_back/6_final.v
 
-# Hand off both ECOs
-run_pair handoff_eco1 make ECO=eco1 handoff HANDOFF_RUN="$label" -- \
-  handoff_dense_eco1 make VARIANT=dense ECO=eco1 handoff HANDOFF_RUN="$label"
+  # Hand off both
+  run_pair handoff_$eco make ECO=$eco handoff HANDOFF_RUN="$label" -- \
+    handoff_dense_$eco make VARIANT=dense ECO=$eco handoff HANDOFF_RUN="$label"
+}
+
+# ECO 1 builds on the released databases and ECO 2 on those of ECO 1
+[ "$PART" = eco2 ] || eco_steps eco1
+eco_steps eco2
 
 echo "signoff_checks: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

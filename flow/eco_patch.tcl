@@ -1,7 +1,8 @@
-# ECO 1 patch on the released final database
+# ECO patch on a final database
 
 source flow/settings.tcl
 package require json
+set eco $::env(ECO_NAME)
 
 # Read the slow corner
 define_corners slow
@@ -16,11 +17,11 @@ foreach macro $macro_masters {
 }
 
 # Read the released database and the changed cones
-read_db $::env(ECO1_START)
+read_db $::env(ECO_START)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set input [open $::env(ECO1_CONES)]
+set input [open $::env(ECO_CONES)]
 set cones [json::json2dict [read $input]]
 close $input
 remove_fillers
@@ -48,7 +49,7 @@ foreach inst [$block getInsts] {
   }
 }
 set released_count [llength [$block getInsts]]
-puts "FLOW eco1: [dict size $registers] registers in the released database, [dict size [dict get $cones gates]] gates to copy"
+puts "FLOW ${::eco}: [dict size $registers] registers in the start database, [dict size [dict get $cones gates]] gates to copy"
 
 # Connect the cone edges
 set new_cells {}
@@ -61,7 +62,7 @@ proc edge_net {edge} {
       set iterm [$inst findITerm [dict get $edge pin]]
       set net [$iterm getNet]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "eco1_[llength [$block getNets]]_[dict get $edge pin]"]
+        set net [odb::dbNet_create $block "${::eco}_[llength [$block getNets]]_[dict get $edge pin]"]
         $iterm connect $net
       }
       return $net
@@ -74,7 +75,7 @@ proc edge_net {edge} {
           return [[[$iterm getInst] findITerm Y] getNet]
         }
       }
-      error "eco1: input [dict get $edge name] has no port buffer"
+      error "${::eco}: input [dict get $edge name] has no port buffer"
     }
     macro {
       set inst [$block findInst [db_name [dict get $edge name]]]
@@ -84,8 +85,8 @@ proc edge_net {edge} {
       set value [dict get $edge value]
       if {![dict exists $ties $value]} {
         set master [$db findMaster [expr {$value ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]]
-        set inst [odb::dbInst_create $block $master "eco1_tie_$value"]
-        set net [odb::dbNet_create $block "eco1_tie_${value}_net"]
+        set inst [odb::dbInst_create $block $master "${::eco}_tie_$value"]
+        set net [odb::dbNet_create $block "${::eco}_tie_${value}_net"]
         [$inst findITerm [expr {$value ? "H" : "L"}]] connect $net
         lappend new_cells $inst
         dict set ties $value $net
@@ -93,7 +94,7 @@ proc edge_net {edge} {
       return [dict get $ties $value]
     }
   }
-  error "eco1: edge kind [dict get $edge kind] not handled"
+  error "${::eco}: edge kind [dict get $edge kind] not handled"
 }
 
 # Add the new registers
@@ -103,16 +104,16 @@ set internal {}
 dict for {name register} [dict get $cones registers] {
   set cell [dict get $register cell]
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $cell -> drive vt]} {
-    error "eco1: new register $name is a $cell, which has no scan twin here"
+    error "${::eco}: new register $name is a $cell, which has no scan twin here"
   }
   set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] [db_name [dict get $register instance]]]
-  set net [odb::dbNet_create $block "eco1_[string map {. _ [ _ ] _} $name]_qn"]
+  set net [odb::dbNet_create $block "${::eco}_[string map {. _ [ _ ] _} $name]_qn"]
   [$inst findITerm QN] connect $net
   dict set internal [dict get $register pins QN] $net
   dict set registers $name $inst
   lappend new_registers $name
   lappend new_cells $inst
-  puts "FLOW eco1: new register [$inst getName] ([[$inst getMaster] getName])"
+  puts "FLOW ${::eco}: new register [$inst getName] ([[$inst getMaster] getName])"
 }
 
 # Copy the gates
@@ -120,9 +121,9 @@ set index 0
 dict for {name gate} [dict get $cones gates] {
   set master [$db findMaster [dict get $gate cell]]
   if {$master eq "NULL"} {
-    error "eco1: no master [dict get $gate cell] for $name"
+    error "${::eco}: no master [dict get $gate cell] for $name"
   }
-  set inst [odb::dbInst_create $block $master "eco1_cell_$index"]
+  set inst [odb::dbInst_create $block $master "${::eco}_cell_$index"]
   incr index
   lappend new_cells $inst
   dict for {pin net_name} [dict get $gate pins] {
@@ -131,7 +132,7 @@ dict for {name gate} [dict get $cones gates] {
     } elseif {[dict exists $internal $net_name]} {
       set net [dict get $internal $net_name]
     } else {
-      set net [odb::dbNet_create $block "eco1_net_[dict size $internal]"]
+      set net [odb::dbNet_create $block "${::eco}_net_[dict size $internal]"]
       dict set internal $net_name $net
     }
     [$inst findITerm $pin] connect $net
@@ -160,7 +161,7 @@ foreach cone [dict get $cones cones] {
     $iterm disconnect
   }
   $iterm connect $net
-  puts "FLOW eco1: [dict get $cone kind] cone at [$inst getName]/$pin, [llength [$net getITerms]] pins on its net"
+  puts "FLOW ${::eco}: [dict get $cone kind] cone at [$inst getName]/$pin, [llength [$net getITerms]] pins on its net"
 }
 
 # Remove the gates left dead
@@ -225,9 +226,9 @@ dict for {name net} $dirty {
   }
 }
 set dirty $live
-puts "FLOW eco1: [llength $removed] dead cells removed"
+puts "FLOW ${::eco}: [llength $removed] dead cells removed"
 foreach name $removed {
-  puts "FLOW eco1: removed $name"
+  puts "FLOW ${::eco}: removed $name"
 }
 
 # Place each new cell among the cells it connects to
@@ -274,7 +275,7 @@ for {set sweep 0} {$sweep < 3} {incr sweep} {
 }
 foreach inst $new_cells {
   if {![dict exists $located [$inst getName]]} {
-    error "eco1: [$inst getName] connects to no placed cell"
+    error "${::eco}: [$inst getName] connects to no placed cell"
   }
 }
 
@@ -292,7 +293,7 @@ foreach inst $locked {
 }
 foreach inst $new_cells {
   lassign [$inst getLocation] x y
-  puts [format "FLOW eco1: %s %s at (%.3f, %.3f)" [$inst getName] [[$inst getMaster] getName] \
+  puts [format "FLOW ${::eco}: %s %s at (%.3f, %.3f)" [$inst getName] [[$inst getMaster] getName] \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
@@ -317,12 +318,12 @@ foreach name $new_registers {
     }
   }
   if {$best eq ""} {
-    error "eco1: no clock leaf found for $name"
+    error "${::eco}: no clock leaf found for $name"
   }
   lassign $best gap leaf driver
   [$inst findITerm CLK] connect $leaf
   dict set dirty [$leaf getName] $leaf
-  puts [format "FLOW eco1: %s clocked from %s, driver %s %.1f um away" [$inst getName] [$leaf getName] \
+  puts [format "FLOW ${::eco}: %s clocked from %s, driver %s %.1f um away" [$inst getName] [$leaf getName] \
     [$driver getName] [expr {double($gap) / $dbu}]]
 }
 
@@ -345,13 +346,13 @@ foreach name $new_registers {
   set enable [[[lindex $best 1] findITerm SE] getNet]
   [$inst findITerm SE] connect $enable
   dict set dirty [$enable getName] $enable
-  puts "FLOW eco1: [$inst getName] scan enable from [$enable getName]"
+  puts "FLOW ${::eco}: [$inst getName] scan enable from [$enable getName]"
 }
 
 # Stitch each new register into the nearest chain
 # It goes in ahead of the nearest chain flop of its own clock domain, taking that flop's scan input.
 # The register domain is the segment ahead of the lockup latch.
-set input [open $::env(ECO1_CHAINS)]
+set input [open $::env(ECO_CHAINS)]
 set chain_lines [split [string trim [read $input]] \n]
 close $input
 set entries {}
@@ -383,7 +384,7 @@ foreach name $new_registers {
     }
   }
   if {$domain eq ""} {
-    error "eco1: no neighbour of $name is on a chain"
+    error "${::eco}: no neighbour of $name is on a chain"
   }
   set best ""
   foreach entry $entries {
@@ -393,7 +394,7 @@ foreach name $new_registers {
     }
     set other [$block findInst $cell_name]
     if {$other eq "NULL"} {
-      error "eco1: chain cell $cell_name not in the database"
+      error "${::eco}: chain cell $cell_name not in the database"
     }
     set gap [distance $inst $other]
     if {$best eq "" || $gap < [lindex $best 0]} {
@@ -421,7 +422,7 @@ foreach name $new_registers {
   if {$chain == $lockup_chain && $position <= $lockup_position} {
     incr lockup_position
   }
-  puts [format "FLOW eco1: %s stitched into chain %d at position %d, ahead of %s %.1f um away (%s domain)" \
+  puts [format "FLOW ${::eco}: %s stitched into chain %d at position %d, ahead of %s %.1f um away (%s domain)" \
     [$inst getName] $chain $position [$successor getName] [expr {double($gap) / $dbu}] $domain]
 }
 set output [open $back_dir/chains.txt w]
@@ -491,9 +492,9 @@ dict for {name net} $dirty {
     odb::dbWire_destroy $wire
   }
 }
-puts "FLOW eco1: [llength $new_cells] cells added, [llength $removed] removed, $neighbours row neighbours,\
+puts "FLOW ${::eco}: [llength $new_cells] cells added, [llength $removed] removed, $neighbours row neighbours,\
  [dict size $dirty] nets to route again"
-global_route -end_incremental -congestion_report_file $back_dir/reports/eco1_congestion.rpt
+global_route -end_incremental -congestion_report_file $back_dir/reports/${::eco}_congestion.rpt
 
 # Judge the patch at global route
 set ::clock_tree_built 1
@@ -501,7 +502,7 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 estimate_parasitics -global_routing
-puts [format "FLOW eco1: global route, slow setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" \
+puts [format "FLOW ${::eco}: global route, slow setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 set new_pins {}
 foreach name $new_registers {
@@ -516,13 +517,13 @@ foreach cone [dict get $cones cones] {
 }
 foreach {label pins} [list "new registers" $new_pins "changed registers" $changed_pins] {
   foreach delay {max min} {
-    puts "FLOW eco1: worst $delay paths into the $label"
+    puts "FLOW ${::eco}: worst $delay paths into the $label"
     report_checks -to $pins -path_delay $delay -group_path_count 3 -endpoint_path_count 1 -digits 1
   }
 }
 
 # Record the change
-set output [open $back_dir/reports/eco1_cells.txt w]
+set output [open $back_dir/reports/${::eco}_cells.txt w]
 puts $output "# kind instance master"
 foreach inst $new_cells {
   puts $output "added [$inst getName] [[$inst getMaster] getName]"
@@ -531,5 +532,5 @@ foreach name $removed {
   puts $output "removed $name"
 }
 close $output
-write_db_complete $::env(ECO1_OUT)
-puts "FLOW eco1: patched database written for detailed routing"
+write_db_complete $::env(ECO_OUT)
+puts "FLOW ${::eco}: patched database written for detailed routing"
