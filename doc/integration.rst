@@ -180,7 +180,7 @@ Both resets are asynchronous at the pins and synchronized inside, and ``clk`` mu
      - From the second ``reg_clk`` edge after it falls, the AXI4-Lite port accepts nothing and ``axi_bvalid`` and ``axi_rvalid`` are low. It accepts transfers again within 4 ``reg_clk`` cycles after the release. Traffic keeps running.
    * - both together
      - 8 cycles of ``clk``
-     - Both of the above. The divider is held, so ``reg_clk`` stops low and ``reg_phase`` is 0. It starts at the first release, and the register domain stays in reset for 4 ``reg_clk`` cycles after that, whatever the order of the releases.
+     - Both of the above. The divider is held, so ``reg_clk`` stops low and ``reg_phase`` is 0. It starts at the first release, and the register domain stays in reset for 4 ``reg_clk`` cycles after that, whatever the order of the releases. The AXI4-Lite port accepts transfers again by the 7th ``reg_clk`` edge after ``rst_reg_n`` rises, even when the resets overlapped for one cycle only.
 
 At power-up, hold both resets low together for at least 8 cycles of a running ``clk``. A register reset alone can be applied at any time.
 

@@ -221,7 +221,7 @@ A descriptor whose seq differs from its pair's next sequence number is a protoco
 Flit transfer, credits and stalls
 ---------------------------------
 
-The block sends at most one flit per cycle, with ``flit_valid`` high, and there is no ready: the transport engine takes every flit. ``flit_data`` and ``flit_hdr`` keep the last flit's values while ``flit_valid`` is low, except in the first two cycles of a core reset, when a flit already on its way may still load them. The flits of one message leave in segment order. Flits of different contexts interleave freely. All messages of one pair leave in sequence order, whole message after whole message (the last flit of seq n leaves before the first flit of seq n+1), and a pair's messages use one context until the pair is moved (see Context assignment).
+The block sends at most one flit per cycle, with ``flit_valid`` high, and there is no ready: the transport engine takes every flit. ``flit_data`` and ``flit_hdr`` keep the last flit's values while ``flit_valid`` is low, except in the first two cycles of a core reset, when a flit already on its way may still load them. The flits of one message leave in segment order. A context sends its messages whole, one after another, in the order in which their descriptors were accepted. Flits of different contexts interleave freely. All messages of one pair leave in sequence order, whole message after whole message (the last flit of seq n leaves before the first flit of seq n+1), and a pair's messages use one context until the pair is moved (see Context assignment).
 
 Each context holds credits. At the end of a core reset every context holds ``INIT_CREDITS`` credits. Each flit on context c uses one credit of c, and each cycle in which ``credit_return[c]`` is high returns one. A flit is never sent on a context that holds no credit. A flit that leaves in cycle f can use only credits returned in cycle f-5 or earlier. The credits held after cycle t are those held before it, plus one if ``credit_return[c]`` was high in cycle t-5, less one if a flit of c leaves in cycle t, and at most 255. A return beyond 255 is lost.
 
@@ -232,12 +232,14 @@ While ``stall[c]`` is high, context c is stalled. A flit of context c leaves in 
 Context assignment
 ------------------
 
-A pair is bound to a context at its first message after a core reset, to the unstalled context with the fewest queued messages. A pair with messages still to leave keeps its context, even a stalled one. A pair is moved to another context only when all of its earlier messages have fully left and its context has been stalled without a break for more than ``STALL_THRESHOLD`` cycles. It is then bound afresh, at its next message, to the unstalled context with the fewest queued messages. The binding decision uses stall and queue figures up to 4 cycles old. A stall that rises while a pair is being bound does not move it again. The pair then waits on that context until the stall ends, or until the rules above move it. ``CONTROL.rebind_en`` at 0 keeps every pair on its first context.
+A pair is bound to a context at its first message after a core reset, to the unstalled context with the fewest queued messages. A context's queued messages are the messages bound to it whose last flit has not left. A pair with messages still to leave keeps its context, even a stalled one. A pair is moved to another context only when all of its earlier messages have fully left and its context has been stalled without a break for more than ``STALL_THRESHOLD`` cycles. It is then bound afresh, at its next message, to the unstalled context with the fewest queued messages. The binding decision uses stall and queue figures up to 4 cycles old. A stall that rises while a pair is being bound does not move it again. The pair then waits on that context until the stall ends, or until the rules above move it. ``CONTROL.rebind_en`` at 0 keeps every pair on its first context.
+
+Staging is shared, so a pair whose context stays stalled while you keep sending it messages can fill staging, and the block then takes nothing until that stall ends.
 
 Latency and throughput
 ----------------------
 
-With no other traffic and credits available, the first flit of a message leaves 8 cycles after its descriptor is accepted, when its first payload segment is accepted in the cycle after. The bound is 9 cycles. A later payload segment delays its flit by the same number of cycles. Each further flit of the message can leave in the cycle after the one before.
+With no other traffic and credits available, the first flit of a message leaves 8 cycles after its descriptor is accepted, when its first payload segment is accepted in the cycle after. The bound is 9 cycles. When the first payload segment is accepted later, the first flit leaves 6 cycles after it. Each further flit of the message can leave in the cycle after the one before.
 
 The block sends one flit per cycle (409.6 Gb/s) while enough contexts have written segments, credits and no stall. One context alone sends one flit per cycle within a message and rests for one cycle between messages, so a single context carrying 4096-byte messages sends 64 flits in 65 cycles (403 Gb/s). The order unit starts up to one message per cycle over the four token banks, and at most one every two cycles for pairs of one bank (pair numbers equal modulo 4). Each message also needs a completion access at its pair's bank, which can be merged with the next message of the same pair. Messages of 64 bytes on pairs spread evenly over the banks therefore sustain at least one message every two cycles, and those of one bank at least one every four cycles.
 
@@ -318,11 +320,11 @@ The AXI4-Lite port runs on ``reg_clk``. Every register is 32 bits wide at a word
      - 9:0 pair of the first dropped descriptor while ``seq_error`` was 0
 
 
-``CONTROL``, ``STALL_THRESHOLD`` and ``INIT_CREDITS`` are in the register domain and return to their reset values on a register reset. The counters, ``STATUS`` and ``ERROR_PAIR`` are core-domain state: a core reset clears them and a register reset leaves them alone. A new ``STALL_THRESHOLD`` or ``rebind_en`` takes effect within 4 core cycles of the write response. A new ``INIT_CREDITS`` takes effect at the next core reset.
+``CONTROL``, ``STALL_THRESHOLD`` and ``INIT_CREDITS`` are in the register domain and return to their reset values on a register reset. The counters, ``STATUS`` and ``ERROR_PAIR`` are core-domain state: a core reset clears them and a register reset leaves them alone. A new ``STALL_THRESHOLD`` or ``rebind_en`` takes effect within 4 core cycles after ``axi_bvalid`` rises for the write. A new ``INIT_CREDITS`` takes effect at the next core reset. A write accepted while ``rst_core_n`` is low takes effect at the end of that reset.
 
 Each access is answered with OKAY, and with SLVERR at an offset that the table does not list, where a read returns 0 and a write changes nothing. The block accepts a write when both ``axi_awvalid`` and ``axi_wvalid`` are high, with ``axi_awready`` and ``axi_wready`` high together, and a read when ``axi_arvalid`` is high. It holds one write response and one read response at a time, and accepts no new write or read until the response has been taken.
 
-When a write and a read are accepted in the same ``reg_clk`` cycle, the read returns the value from before the write. A counter read returns the count at the ``reg_clk`` edge that accepts the read. Unaligned offsets are not listed, so they answer SLVERR. A write of 1 to ``STATUS.seq_error`` in the same cycle as a new drop leaves the bit set and ``ERROR_PAIR`` holding the new pair. A write of 1 to a ``STATUS`` bit clears it at the end of the first core cycle after the ``reg_clk`` edge that accepts the write (the core cycle in which ``reg_phase`` is high). That core cycle is the one that "the same cycle" means here: a drop or lost return that sets the bit at the end of that cycle or later leaves it set, and one that set it earlier is cleared with it. A write of 1 to one bit of ``STATUS`` clears that bit alone, and needs ``axi_wstrb[0]``. From revision 1, a write of 1 to ``STATUS.credit_overflow`` in the same cycle as a new lost return leaves it set. Like ``seq_error``, ``credit_overflow`` is core-domain state.
+When a write and a read are accepted in the same ``reg_clk`` cycle, the read returns the value from before the write. A read accepted at the edge that ends cycle k returns ``FLIT_COUNT`` and ``MSG_COUNT`` with the flits of cycle k-1 and earlier, and ``DESC_COUNT`` with the descriptors of cycle k-2 and earlier. Unaligned offsets are not listed, so they answer SLVERR. A write of 1 to ``STATUS.seq_error`` in the same cycle as a new drop leaves the bit set and ``ERROR_PAIR`` holding the new pair. A write of 1 to a ``STATUS`` bit clears it at the end of the first core cycle after the ``reg_clk`` edge that accepts the write (the core cycle in which ``reg_phase`` is high). That core cycle is the one that "the same cycle" means here: a drop or lost return that sets the bit at the end of that cycle or later leaves it set, and one that set it earlier is cleared with it. A write of 1 to one bit of ``STATUS`` clears that bit alone, and needs ``axi_wstrb[0]``. From revision 1, a write of 1 to ``STATUS.credit_overflow`` in the same cycle as a new lost return leaves it set. Like ``seq_error``, ``credit_overflow`` is core-domain state.
 
 Cases where two requests meet
 -----------------------------
@@ -381,16 +383,16 @@ Both resets are asynchronous at the pins and synchronized inside, and each must 
 
 ``clk`` runs during every reset.
 
-The core logic enters reset at the second rising edge of ``clk`` after ``rst_core_n`` falls. From that edge ``desc_ready``, ``pld_ready`` and ``flit_valid`` are low, and whatever was accepted before is lost. After ``rst_core_n`` rises, ``desc_ready`` stays low for at least 258 cycles (2 cycles of synchronization and 256 cycles of token clearing) and rises within 262 cycles. ``pld_ready`` then rises once a descriptor is owed payload. The first descriptor of each pair after a core reset must carry seq 0, and every context then holds ``INIT_CREDITS`` credits. A core reset is a reset of the whole message path, so the host queue block's interface state and the transport engine's credit state must be reset with ``rst_core_n`` (see the integration notes). A core reset alone leaves the register file and the AXI4-Lite port running. An AXI4-Lite access is answered during it, and counters read 0.
+The core logic enters reset at the second rising edge of ``clk`` after ``rst_core_n`` falls. From that edge ``desc_ready``, ``pld_ready`` and ``flit_valid`` are low, and whatever was accepted before is lost. After ``rst_core_n`` rises, ``desc_ready`` stays low for at least 258 cycles (2 cycles of synchronization and 256 cycles of token clearing) and rises within 262 cycles. ``pld_ready`` then rises once a descriptor is owed payload. The first descriptor of each pair after a core reset must carry seq 0, and every context then holds ``INIT_CREDITS`` credits. A core reset is a reset of the whole message path, so the host queue block's interface state and the transport engine's credit state must be reset with ``rst_core_n`` (see the integration notes). A core reset alone leaves the register file and the AXI4-Lite port running. An AXI4-Lite access is answered during it, and counters read 0. A read of a counter, ``STATUS`` or ``ERROR_PAIR`` accepted at the first edge after the core logic enters reset still returns its value from before the reset.
 
-The register domain enters reset at the second rising edge of ``reg_clk`` after ``rst_reg_n`` falls. From that edge the AXI4-Lite port accepts nothing (``axi_awready``, ``axi_wready`` and ``axi_arready`` low), and ``axi_bvalid`` and ``axi_rvalid`` are low, so a response not yet taken is lost. The port accepts transfers again within 4 ``reg_clk`` cycles after ``rst_reg_n`` rises, and within 5 ``reg_clk`` edges after a held divider starts again. The message path runs on through a register reset, with the reset values of ``CONTROL`` and ``STALL_THRESHOLD``.
+The register domain enters reset at the second rising edge of ``reg_clk`` after ``rst_reg_n`` falls. From that edge the AXI4-Lite port accepts nothing (``axi_awready``, ``axi_wready`` and ``axi_arready`` low), and ``axi_bvalid`` and ``axi_rvalid`` are low, so a response not yet taken is lost. The port accepts transfers again within 4 ``reg_clk`` cycles after ``rst_reg_n`` rises. When both resets have been low together, even for one cycle, the port accepts transfers again by the 7th ``reg_clk`` edge after ``rst_reg_n`` rises. The message path runs on through a register reset, with the reset values of ``CONTROL`` and ``STALL_THRESHOLD``.
 
-The clock divider runs through either reset alone. While both resets are low together it is held, ``reg_clk`` stops low and ``reg_phase`` is 0. The AXI4-Lite outputs keep their values while ``reg_clk`` is stopped, and no transfer is taken. It starts again at the first release, and ``reg_phase`` gives its phase from the first ``reg_clk`` edge on. Whenever ``reg_clk`` has been held, the register domain is in reset from the first ``reg_clk`` edge after it starts for 4 ``reg_clk`` cycles, whatever the order of the releases, so a register reset always acts. At power-up both resets must be low together for at least 8 cycles of a running ``clk``.
+The clock divider runs through either reset alone. While both resets are low together it is held once the register domain is in reset. From the fifth cycle after the first one in which both resets are low, ``reg_clk`` stays low and ``reg_phase`` is 0. While ``reg_clk`` is stopped the register domain is in reset, so the AXI4-Lite port accepts nothing and ``axi_bvalid`` and ``axi_rvalid`` are low. The divider starts again at the first release, and ``reg_phase`` gives its phase from the first ``reg_clk`` edge on. Whenever ``reg_clk`` has been held, the register domain is in reset from the first ``reg_clk`` edge after it starts for 4 ``reg_clk`` cycles, whatever the order of the releases, so a register reset always acts. At power-up both resets must be low together for at least 8 cycles of a running ``clk``. With both low from the first rising edge of ``clk``, the AXI4-Lite port accepts nothing and ``axi_bvalid`` and ``axi_rvalid`` are low from the fourth rising edge until the register domain leaves reset, and at the end of the core reset every context holds the ``INIT_CREDITS`` reset value, whatever state the flops started in.
 
 Revisions
 ---------
 
-``CONFIG.revision`` tells software which register set it talks to. Everything not listed here is the same in both revisions.
+``CONFIG.revision`` tells software which register set and behaviour it talks to. Everything not listed here is the same in every revision.
 
 .. list-table::
    :header-rows: 1
@@ -404,3 +406,6 @@ Revisions
    * - 1
      - 1.2 (ECO 1 on the block and on the dense derivative)
      - ``STATUS.credit_overflow`` (bit 1), ``CONFIG`` 31:24 reads 1, and a return at 255 that meets a flit of its cycle is kept, as the credit rule says
+   * - 2
+     - 1.3 (ECO 2 on the block and on the dense derivative)
+     - ``CONFIG`` 31:24 reads 2. After both resets together or a power-up, every context holds ``INIT_CREDITS`` credits. In revisions 0 and 1 it could hold the ``INIT_CREDITS`` written before the reset, or any count after a power-up, depending on the phase of ``reg_clk`` when the second reset fell. The divider is held only once the register domain is in reset, so the AXI4-Lite port is closed while ``reg_clk`` is stopped, and ``reg_clk`` stays low from the fifth cycle after the first one in which both resets are low (the fourth in revisions 0 and 1). A pair also moves at ``STALL_THRESHOLD`` 0xFFFF, where revisions 0 and 1 never move one.
