@@ -382,7 +382,7 @@ Capture is timed as its own mode because the register domain is clocked through 
 Resets
 ------
 
-``rst_core_n`` passes through a two-flop synchronizer on ``core_clk`` and ``rst_reg_n`` through one on ``reg_clk``. The logic uses synchronous reset, because the ASAP7 scan flop has no reset pin. A third synchronizer brings ``rst_reg_n`` into the core domain, and the divider is held while it and the core synchronizer both show their resets asserted. Each synchronizer takes one pin, with no gate ahead of its first stage. While it is held ``reg_clk`` stops, so a core-domain counter keeps the register domain in reset for its first four ``reg_clk`` cycles after the divider starts, whatever the order of the releases. The interface document gives each reset's minimum length and what each side sees.
+``rst_core_n`` passes through a two-flop synchronizer on ``core_clk`` and ``rst_reg_n`` through one on ``reg_clk``. The logic uses synchronous reset, because the ASAP7 scan flop has no reset pin. A third synchronizer brings ``rst_reg_n`` into the core domain, and the divider is held while it and the core synchronizer both show their resets asserted. From ECO 2 the hold also waits for the register domain's reset (section ECO 2). Each synchronizer takes one pin, with no gate ahead of its first stage. While it is held ``reg_clk`` stops, so a core-domain counter keeps the register domain in reset for its first four ``reg_clk`` cycles after the divider starts, whatever the order of the releases. The interface document gives each reset's minimum length and what each side sees.
 
 Floorplan
 ---------
@@ -450,7 +450,7 @@ Signals route on M2 to M7 and clocks on M4 to M7, with M1 left to pin access and
 Builds
 ------
 
-Every flow stage, the timing views, the IR analysis and the hand-off run again only when the content of one of their inputs changes, not when only a file's date changes. A stage writes its database (and the views their timing models) under a temporary name and renames it once the stage has finished. A stopped run therefore leaves nothing that a later make takes as finished, and a stage never removes the input of another. ``make signoff`` builds the block and the derivative side by side and then ECO 1 on both, with the ECO's shared steps (patched sources, synthesis and cones) built once ahead of the two ECO builds (section ECO 1, Results).
+Every flow stage, the timing views, the IR analysis and the hand-off run again only when the content of one of their inputs changes, not when only a file's date changes. A stage writes its database (and the views their timing models) under a temporary name and renames it once the stage has finished. A stopped run therefore leaves nothing that a later make takes as finished, and a stage never removes the input of another. ``make signoff`` builds the block and the derivative side by side and then ECO 1 and ECO 2 on both, with each ECO's shared steps (patched sources, synthesis and cones) built once ahead of its two builds (section ECO 1, Results).
 
 Dense derivative
 ----------------
@@ -682,6 +682,76 @@ Results
 Run ``signoff_7`` signed off both ECO databases, built at commit 011a9ad. The block's ECO added 1,484 cells, removed 972 and routed 6,237 nets again, with no released cell moved or resized, and met setup at SS by 5.1 ps and hold at FF by 2.8 ps. The derivative's added 1,480, removed 973 and routed 6,915 nets again, and met them by 12.5 ps and 0.8 ps. Every figure is within its goal, the clock insertion and skew moved by under 2 ps, and the IR drop is unchanged (``runs/eco1_block.rst``, ``runs/eco1_dense.rst``).
 
 Run ``signoff_8``, ``make signoff`` from an empty ``build/`` at commit 743840f, rebuilt both releases with ``SIGNOFF PASS`` and their released databases, then stopped at the block's ECO build, where the two ECO builds synthesized the patched RTL side by side in one folder. ``make signoff`` now builds the ECO's shared steps (patched sources, synthesis, cones) once ahead of the two builds, and run ``signoff_9``, its ECO half at commit 17821cb on that build, gave ``SIGNOFF PASS`` for both ECOs with the same databases as ``signoff_7``. Run ``signoff_10``, one ``make signoff`` from an empty ``build/`` in a fresh clone of commit ddec48a, then built all four configurations from RTL to GDS, ECO 1 included, with ``SIGNOFF PASS`` for each, the own scripts and ``make handoff`` passing on all four, and the databases of ``signoff_5`` and ``signoff_7``: the sign-off rule's single run, in 4 hours 0 minutes on 15 cores.
+
+ECO 2
+-----
+
+ECO 2 mends two faults of revision 1 on both layouts and sets ``CONFIG.revision`` to 2 (release 1.3). It is made on the routed databases of ECO 1, and its sources are the released RTL and testbench with the patches of ECO 1 and then its own, in ``build/eco2/src``. You build it with ``ECO=eco2`` on any back-end or hand-off target, and it builds in ``build/eco2/`` (block) and ``build/dense/eco2/`` (derivative). A make of ECO 2 brings the ECO 1 database up to date first, as ECO 1 does with the released one.
+
+Faults and mends
+~~~~~~~~~~~~~~~~
+
+The first fault is in the clock and reset unit. The register domain's reset ``reg_rst`` is made of ``reg_clk`` flops, and the divider stopped ``reg_clk`` about two ``clk`` edges after both reset pins were low. When the second reset fell in a cycle in which only one ``reg_clk`` edge followed before the divider stopped, ``reg_rst`` was still 0 and stayed 0 through the whole reset. After the release the core left reset at the edge after the first ``reg_clk`` edge, loading every context's credits from the ``INIT_CREDITS`` written before the reset, while the register file was reset only at the second ``reg_clk`` edge. At power-up ``reg_clk`` may not tick at all before the divider stops, so ``INIT_CREDITS``, the response valids and the reset flops kept their start values, and the AXI4-Lite outputs showed them. The divider is now held only once ``reg_rst`` is high. ``reg_clk`` therefore stops with the register domain in reset in either phase and from any start state, the AXI4-Lite outputs, which ``reg_rst`` gates, are low through the hold, and the register file is reset at the first ``reg_clk`` edge after it, ahead of the core's last reset edge, as the start count already assumed. The hold begins up to one cycle later than before, and the wake-up of ``desc_ready`` and the recovery of the port after a held divider keep their figures.
+
+The second fault is in the context assigner. The stall age is 16 bits wide and saturates at 0xFFFF, so at ``STALL_THRESHOLD`` 0xFFFF it never exceeds the threshold and no pair moves. A carry flop beside each age is set when the age would pass 0xFFFF and cleared with it, and a context counts as expired when its carry is set or its age exceeds the threshold. The age and its increment keep their released logic, so only the 20 comparisons and the new flops change.
+
+Registers and cones
+~~~~~~~~~~~~~~~~~~~
+
+Compared with ECO 1's elaborated RTL bit by bit, the patch adds 20 registers and changes the fan-in of 26. No port, register offset, clock or constraint changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Change
+     - Fan-in
+   * - ``u_clock_reset.divider``, ``u_clock_reset.reg_start_count`` (3 bits)
+     - ``core_clk``
+     - the hold waits for ``reg_rst``
+     - both core-domain reset synchronizers, ``reg_rst_n_sync`` and ``reg_start_hold`` (``reg_clk`` flops), the divider and the count
+   * - ``u_assigner.stall_age_carry`` (20 bits)
+     - ``core_clk``
+     - new, the age's carry past 0xFFFF
+     - the context's ``stall_age`` and registered stall bit, the core reset
+   * - ``u_assigner.ctx_expired`` (20 bits)
+     - ``core_clk``
+     - the carry joins the comparison
+     - the context's ``stall_age`` and ``stall_age_carry``, ``cfg_stall_threshold``
+   * - ``u_regfile.axi_rdata[24]``, ``u_regfile.axi_rdata[25]``
+     - ``reg_clk``
+     - ``CONFIG`` 31:24 reads 2
+     - ``axi_araddr``, every register's bit 24 or 25
+
+The 46 cones hold 1,421 gates of the netlist synthesized from the patched RTL, most of them the 20 comparisons of a 16-bit age with the threshold, which are copied whole. The gates that only the old cones used, 1,065 in ECO 1's synthesized netlist, are removed. The new path from ``reg_rst_n_sync`` and ``reg_start_hold`` to the divider runs from ``reg_clk`` into ``core_clk`` over half a register cycle, as the start count's path already does, and is timed in full. The placement of new cells, the clock leaves and scan links of new flops, the repairs, routing and frozen comparison follow ECO 1 (sections Size and placement to Frozen comparison above), against the ECO 1 database. The estimates, which the ECO configurations allow twice over as their own goals, cover both databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Basis
+   * - cells added
+     - 1,500
+     - 1,421 gates and 20 flops, and some tens of buffers from the repairs
+   * - cells removed
+     - 1,100
+     - the old comparisons', divider hold's and read cones' own gates
+   * - cells resized
+     - 20
+     - drivers of the stall ages and the new scan links
+   * - cells moved
+     - 20
+     - resized cells that the legalizer shifts
+   * - nets routed again
+     - 7,500
+     - the new cells' nets, their neighbours' signal nets and some hundreds for the repairs
+
+Verification
+~~~~~~~~~~~~
+
+The patched testbench keeps ECO 1's twelve runs and their checks, with the expected ``CONFIG`` value changed for revision 2, and adds three checks. After a power-up, a run given ``+power_up=N`` varies the reset length (8 to 12 cycles) and the order and gap of the releases with N, requires the AXI4-Lite port closed from the fourth ``clk`` edge until a reset is released, and reads the register reset values and every context's credits before its test starts from a core reset. The credits are checked with every return held and one message of ``INIT_CREDITS`` + 1 segments for each of 20 new pairs, which bind to the 20 contexts in turn, so each context must send exactly ``INIT_CREDITS`` flits. The runs ``single_context``, ``owed_limit``, ``registers``, ``resets`` and ``reset_phases`` start from random flop and memory values (Verilator's ``+verilator+rand+reset+2``, with a seed each), and the bench turns the RTL's assertions on from the fourth edge, once the reset has acted. ``reset_phases`` ends with 36 joint resets with ``INIT_CREDITS`` at 5 or 40, the second reset falling 1 to 6 cycles after the first so that it meets both phases of ``reg_clk``, either reset first, released together or 3 cycles apart in either order, each followed by the credit check. ``reassignment`` ends by moving an idle pair off a context stalled for 65,545 cycles at ``STALL_THRESHOLD`` 0xFFFF. The four-state testbench reads the new ``CONFIG`` value.
 
 Verification
 ------------
