@@ -57,12 +57,14 @@ def digest(path):
     return sha.hexdigest()
 
 
-def read_signoff(report, odb_hash):
+def read_signoff(report, odb, odb_hash):
     # Take sign-off's drop per rail, from the run on the same database
+    # An ECO's run also lists the database that it was frozen against, so the input is found by its path.
     data = json.loads(report.read_text())
-    run_hash = next((value for key, value in data.get("inputs", {}).items() if key.endswith("6_final.odb")), None)
+    run_hash = next((value for key, value in data.get("inputs", {}).items()
+                     if pathlib.Path(key).resolve() == odb.resolve()), None)
     if run_hash != odb_hash:
-        raise ValueError(f"{report} judged database {str(run_hash)[:8]}, not this one ({odb_hash[:8]})")
+        raise ValueError(f"{report} judged database {str(run_hash)[:8]} at {odb}, not this one ({odb_hash[:8]})")
     check = data.get("checks", {}).get("ir")
     if not check:
         raise ValueError(f"{report} has no ir check")
@@ -134,7 +136,7 @@ def build(ir_dir, signoff_report, odb, label, out):
         die = [float(value) for value in (ir_dir / "die.txt").read_text().split()]
         supply = max(volts for *_, volts in read_sources(ir_dir / "VDD.loc"))
         odb_hash = digest(odb)
-        signoff, notes = read_signoff(signoff_report, odb_hash)
+        signoff, notes = read_signoff(signoff_report, odb, odb_hash)
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL handoff_ir_map: {error}", flush=True)
         return 1
