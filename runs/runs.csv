@@ -44,3 +44,8 @@ release_1_2,2026-12-26,passed,signoff,5.1,0.0,2.8,0,0,7471.4,55237,signoff run -
 signoff_8,2026-12-26,failed,signoff,4.7,0.0,0.6,0,0,7423.5,54725,make signoff from an empty build at 743840f: SIGNOFF PASS kirkbean_scm and kirkbean_scm_dense (29 passed each; record compared; databases fce42cf6 and 5fd206b6 as in signoff_5) with own checks scan shift four state and hand-off passing on both; the block's ECO build failed because both ECO builds synthesized in build/eco1/orfs side by side; stopped during the derivative's ECO route; figures are the block's
 signoff_9,2026-12-26,passed,signoff,5.1,0.0,2.8,0,0,7471.4,55237,make signoff SIGNOFF_PART=eco at 17821cb on the build of signoff_8: SIGNOFF PASS kirkbean_scm_eco1 and kirkbean_scm_dense_eco1 (30 passed each; record compared); databases e532c484 and 051ed368 as in signoff_7; the derivative's patch route restarted by flow/eco1.sh after DRT-1231; own checks scan shift four state and hand-off passed on both (15 of 15 steps); figures are the block ECO's
 signoff_10,2026-12-26,passed,signoff,5.1,0.0,2.8,0,0,7471.4,55237,make signoff from an empty build at ddec48a: SIGNOFF PASS kirkbean_scm and kirkbean_scm_dense (29 passed each) and kirkbean_scm_eco1 and kirkbean_scm_dense_eco1 (30 passed each) with record and lock compared; databases fce42cf6 5fd206b6 e532c484 051ed368 as in signoff_5 and signoff_7; own checks scan shift four state and hand-off passed on all four (28 of 28 steps) in 4 h 0 min; figures are the block ECO's
+eco2_block,2026-12-26,passed,eco,4.7,0.0,2.5,0,0,7508.8,55620,ECO 2 on the block's ECO 1 database (e532c484) with the stage of 70854d8: 1421 gates and 20 flops added and 1073 gates removed; detailed route clean in one attempt; two repair passes (slew at SS and hold at FF); 54 minutes; database 4a88ff16
+eco2_dense,2026-12-26,passed,eco,0.8,0.0,1.5,0,0,7493.6,55482,ECO 2 on the derivative's ECO 1 database (051ed368) with the stage of 70854d8: 1421 gates and 20 flops added and 1076 removed; detailed route clean in one attempt; two repair passes (slew at SS with one DRT-1231 restart by the loop and hold at FF); 66 minutes; database 73773eed
+signoff_11,2026-12-26,failed,signoff,4.7,0.0,2.5,0,0,7508.8,55620,make signoff SIGNOFF_PART=eco2 with --record at b20d738: SIGNOFF PASS kirkbean_scm_eco2 and kirkbean_scm_dense_eco2 (29 passed each); own checks scan shift and four state passed; both hand-offs failed at the IR map which took ECO 1's database hash from the report; figures are the block ECO 2's
+signoff_12,2026-12-26,passed,signoff,4.7,0.0,2.5,0,0,7508.8,55620,make signoff SIGNOFF_PART=eco2 with --record at 8147aaf on a build made from empty in the same session (released and ECO 1 databases fce42cf6 5fd206b6 e532c484 051ed368 as in signoff_10): SIGNOFF PASS kirkbean_scm_eco2 and kirkbean_scm_dense_eco2 (29 passed each); databases 4a88ff16 and 73773eed; own checks scan shift four state and hand-off passed on both (15 of 15 steps) in 28 min; figures are the block ECO 2's
+release_1_3,2026-12-26,passed,signoff,4.7,0.0,2.5,0,0,7508.8,55620,signoff run --release on both ECO 2 databases of signoff_12 at 8147aaf: SIGNOFF PASS kirkbean_scm_eco2 and kirkbean_scm_dense_eco2 (30 passed each with record compared and nothing open); make handoff (in signoff_12) and handoff-self-test passed on both; figures are the block ECO 2's

@@ -53,6 +53,24 @@ kirkbean_scm_dense_eco1,setup_slack_ns,0.012464
 kirkbean_scm_dense_eco1,synth_cells,48749
 kirkbean_scm_dense_eco1,timed_endpoints,56379
 kirkbean_scm_dense_eco1,wire_length_um,369144
+kirkbean_scm_dense_eco2,bench_cycles,35539
+kirkbean_scm_dense_eco2,bench_first_flit_latency_cycles,8
+kirkbean_scm_dense_eco2,bench_throughput_gbps,409.3
+kirkbean_scm_dense_eco2,bench_workload_end_ns,42848.8
+kirkbean_scm_dense_eco2,bench_workload_start_ns,2848.8
+kirkbean_scm_dense_eco2,cell_area_um2,7493.58
+kirkbean_scm_dense_eco2,core_area_um2,17531
+kirkbean_scm_dense_eco2,die_area_um2,18998.3
+kirkbean_scm_dense_eco2,excepted_endpoints,18
+kirkbean_scm_dense_eco2,exceptions,12
+kirkbean_scm_dense_eco2,hold_slack_ns,0.001513
+kirkbean_scm_dense_eco2,max_delays_ns,1.25
+kirkbean_scm_dense_eco2,period_ns,1.25
+kirkbean_scm_dense_eco2,power_mw,126.354
+kirkbean_scm_dense_eco2,setup_slack_ns,0.000783
+kirkbean_scm_dense_eco2,synth_cells,48637
+kirkbean_scm_dense_eco2,timed_endpoints,56499
+kirkbean_scm_dense_eco2,wire_length_um,396558
 kirkbean_scm_eco1,bench_cycles,35539
 kirkbean_scm_eco1,bench_first_flit_latency_cycles,8
 kirkbean_scm_eco1,bench_throughput_gbps,409.3
@@ -71,3 +89,21 @@ kirkbean_scm_eco1,setup_slack_ns,0.005064
 kirkbean_scm_eco1,synth_cells,48749
 kirkbean_scm_eco1,timed_endpoints,56379
 kirkbean_scm_eco1,wire_length_um,383670
+kirkbean_scm_eco2,bench_cycles,35539
+kirkbean_scm_eco2,bench_first_flit_latency_cycles,8
+kirkbean_scm_eco2,bench_throughput_gbps,409.3
+kirkbean_scm_eco2,bench_workload_end_ns,42848.8
+kirkbean_scm_eco2,bench_workload_start_ns,2848.8
+kirkbean_scm_eco2,cell_area_um2,7508.8
+kirkbean_scm_eco2,core_area_um2,20769.8
+kirkbean_scm_eco2,die_area_um2,22369.9
+kirkbean_scm_eco2,excepted_endpoints,18
+kirkbean_scm_eco2,exceptions,12
+kirkbean_scm_eco2,hold_slack_ns,0.002485
+kirkbean_scm_eco2,max_delays_ns,1.25
+kirkbean_scm_eco2,period_ns,1.25
+kirkbean_scm_eco2,power_mw,126.431
+kirkbean_scm_eco2,setup_slack_ns,0.004692
+kirkbean_scm_eco2,synth_cells,48637
+kirkbean_scm_eco2,timed_endpoints,56499
+kirkbean_scm_eco2,wire_length_um,404602
