@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-These notes are for you if you place kirkbean_scm in the NIC. The dense derivative of release 1.1 and ECO 1 of release 1.2 have sections of their own at the end. The block is a hard macro of 300.186 by 74.520 um that sits between the host queue block on its north edge and the transport engine on its south edge, with its clock, resets, AXI4-Lite port and scan on the short west edge, where the NIC's clock spine ends. The NIC carries one instance per 400G port, and the two-port product carries two. Every instance uses the same views.
+These notes are for you if you place kirkbean_scm in the NIC. The dense derivative of release 1.1, ECO 1 of release 1.2 and ECO 2 of release 1.3 have sections of their own at the end. The block is a hard macro of 300.186 by 74.520 um that sits between the host queue block on its north edge and the transport engine on its south edge, with its clock, resets, AXI4-Lite port and scan on the short west edge, where the NIC's clock spine ends. The NIC carries one instance per 400G port, and the two-port product carries two. Every instance uses the same views.
 
 Every figure below comes from the final database of run ``signoff_3`` (``make signoff`` at commit b5e5aa0, ``SIGNOFF PASS``), which is release 1.0, unless another run is named.
 
@@ -448,6 +448,80 @@ The 22 new flops join the chains of the nearest chain flop of their own clock do
      - 1,067
      - 1,067
      - 1,073
+
+ECO 2
+-----
+
+Release 1.3 is ECO 2 on both layouts: ``kirkbean_scm_eco2`` on the block and ``kirkbean_scm_dense_eco2`` on the derivative, made on the routed databases of release 1.2. ``make handoff ECO=eco2`` (and ``VARIANT=dense ECO=eco2``) writes its views into ``build/eco2/handoff/`` and ``build/dense/eco2/handoff/`` under the same file names. Every figure in this section comes from run ``signoff_12`` (the ECO 2 steps of ``make signoff`` at commit 8147aaf, ``SIGNOFF PASS`` for both), unless another run is named.
+
+What changes for software and for the transport engine is in the interface document under Resets and Revisions. ``CONFIG`` 31:24 reads 2. After both resets together, and after a power-up, every context holds ``INIT_CREDITS`` credits, which is what the transport engine counts (Resets above). In revisions 0 and 1 that holds after a core reset alone but not always after both resets together or a power-up. There the contexts could hold the ``INIT_CREDITS`` written before the reset, or at power-up any count, and the AXI4-Lite port could show ``axi_bvalid`` or ``axi_rvalid`` high through the reset. If you keep a 1.0, 1.1 or 1.2 block, leave ``INIT_CREDITS`` at its reset value whenever both resets may be applied together, follow every power-up by a core reset alone before traffic starts, and release the AXI4-Lite master from its own reset only after ``rst_reg_n`` has been high for 8 ``reg_clk`` cycles. At ``STALL_THRESHOLD`` 0xFFFF a pair now moves off a context stalled for more than 65,535 cycles, where earlier revisions never move it.
+
+No port, pin, register offset, clock, constraint or supply changes. ``reg_clk`` now stops from the fifth cycle after both resets are low, one cycle later than before at most, and the AXI4-Lite port is closed while it is stopped, so a master that aligns to ``reg_phase`` sees the same recovery as before (Resets above). Sign-off's frozen comparison of each ECO 2 database with its ECO 1 database kept the ports, pins, outline, the placement of every cell that the ECO did not remove and the clock tree apart from the 20 new flops on existing leaves. The abstract of each equals that of 1.2, so a floorplan built for 1.0, 1.1 or 1.2 takes 1.3 unchanged. As for 1.2, the layout, netlist, parasitics, timing models, constraints, scan chain reports, ``reports/`` and ``ir/`` are new. Against 1.2, 1,456 cells are added and 1,073 removed in the block, and 1,453 added and 1,076 removed in the derivative, in the context assigner, the clock and reset unit and the register file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Block 1.2
+     - Block 1.3
+     - Derivative 1.2
+     - Derivative 1.3
+   * - setup slack at SS, func
+     - +5.1 ps
+     - +4.7 ps
+     - +12.5 ps
+     - +0.8 ps
+   * - hold slack at FF, every mode
+     - +2.8 ps
+     - +2.5 ps
+     - +0.8 ps
+     - +1.5 ps
+   * - ``core_clk`` insertion at SS / FF
+     - 283.9 / 191.5 ps
+     - 285.5 / 199.2 ps
+     - 263.0 / 178.6 ps
+     - 268.0 / 181.5 ps
+   * - ``core_clk`` skew at SS
+     - 49.4 ps
+     - 50.8 ps
+     - 36.6 ps
+     - 41.0 ps
+   * - IR drop, sign-off
+     - 1.81%
+     - 1.81%
+     - 1.71%
+     - 1.71%
+   * - power
+     - 126.4 mW
+     - 126.4 mW
+     - 126.3 mW
+     - 126.4 mW
+
+Hold at FF stays below the 4 to 6 ps that flat timing at a top can lose, so what Timing budgets says holds for release 1.3 too. The derivative's setup slack at SS is +0.8 ps, on the token decision path from the order unit's bank 0 (``runs/eco2_dense.rst``), inside the block.
+
+The 20 new flops join the nearest chains of their clock domain, so a test program written for 1.2 must be regenerated from the new ``scan_chain_cells.tsv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Block 1.3
+     - Derivative 1.3
+   * - 0 to 3
+     - 1,068 each
+     - 1,068 each
+   * - 4
+     - 1,071
+     - 1,071
+   * - 5, with the register segment and the lockup latch
+     - 1,086
+     - 1,084
+   * - 6
+     - 1,088
+     - 1,083
+   * - 7
+     - 1,067
+     - 1,074
 
 What rests on estimates
 -----------------------

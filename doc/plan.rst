@@ -753,6 +753,11 @@ Verification
 
 The patched testbench keeps ECO 1's twelve runs and their checks, with the expected ``CONFIG`` value changed for revision 2, and adds three checks. After a power-up, a run given ``+power_up=N`` varies the reset length (8 to 12 cycles) and the order and gap of the releases with N, requires the AXI4-Lite port closed from the fourth ``clk`` edge until a reset is released, and reads the register reset values and every context's credits before its test starts from a core reset. The credits are checked with every return held and one message of ``INIT_CREDITS`` + 1 segments for each of 20 new pairs, which bind to the 20 contexts in turn, so each context must send exactly ``INIT_CREDITS`` flits. The runs ``single_context``, ``owed_limit``, ``registers``, ``resets`` and ``reset_phases`` start from random flop and memory values (Verilator's ``+verilator+rand+reset+2``, with a seed each), and the bench turns the RTL's assertions on from the fourth edge, once the reset has acted. ``reset_phases`` ends with 36 joint resets with ``INIT_CREDITS`` at 5 or 40, the second reset falling 1 to 6 cycles after the first so that it meets both phases of ``reg_clk``, either reset first, released together or 3 cycles apart in either order, each followed by the credit check. ``reassignment`` ends by moving an idle pair off a context stalled for 65,545 cycles at ``STALL_THRESHOLD`` 0xFFFF. The four-state testbench reads the new ``CONFIG`` value.
 
+Results
+~~~~~~~
+
+Run ``signoff_12``, the ECO 2 steps of ``make signoff`` at commit 8147aaf, signed off both ECO 2 databases, which make had built in the same session from an empty ``build/``. The block's ECO 2 added 1,456 cells, removed 1,073 and routed 6,980 nets again, with no cell of ECO 1 moved or resized, and met setup at SS by 4.7 ps and hold at FF by 2.5 ps. The derivative's added 1,453, removed 1,076 and routed 8,211 nets again, and met them by 0.8 ps and 1.5 ps. Every figure is within its goal (``runs/eco2_block.rst``, ``runs/eco2_dense.rst``). The released and ECO 1 databases that make built on the way equal those of ``signoff_10``.
+
 Verification
 ------------
 
